@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the requirements and the
+plan. Each row gives a case that failed on the plan, its severity, the fix, and the test or run
+that covers it. Rows R1 to R12 come from the first review, rows S1 to S6 from a second review of
+the plan. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two 256-byte URIs on one context back to back wait for the read-out of the first and miss
+       the 18-cycle bound.
+     - serious
+     - A new URI may start on a busy context. Its writes trail the read-out word by word.
+     - ``test=workload`` (same-context part, ``bench_uri_cycles``), ``test=keepalive``
+   * - R2
+     - The kit's bank model ORs writes and starts unknown, so a rewritten word reads back wrong.
+     - serious
+     - Own replace-on-write models of all three macros, with ``rd_out`` unknown after a cycle
+       without a read.
+     - ``test=directed`` and ``test=keepalive`` on RTL and both netlists (gate simulation)
+   * - R3
+     - After a reset nothing says which contexts are open, and a continuation beat loads stale
+       or unknown state.
+     - serious
+     - Open and busy vectors in flops, cleared by ``rst_n``. A continuation beat for a context
+       that is not open is dropped with no macro access.
+     - ``test=resets`` (core reset in mid-URI, then a continuation beat), four-state simulation
+   * - R4
+     - With 9-bit offsets, ``/`` + 520 ``a`` + ``/b/../c`` rewinds into the start of the URI.
+     - serious
+     - 10-bit offsets and stack entries that saturate at 512. Bytes at 512 are dropped.
+     - ``test=overflow``, ``test=directed``
+   * - R5
+     - A transfer is accepted at the edge where reset asserts and then lost.
+     - serious
+     - Reset synchronized on assertion too. Ports close one cycle before the logic resets.
+     - ``test=resets``, ``test=reset_lengths``
+   * - R6
+     - Registers behind a clock gate whose enable is 0 in reset never reset.
+     - serious
+     - Every clock gate is open while its domain's reset is asserted.
+     - four-state simulation, ``test=resets`` (control reset alone, then a register read)
+   * - R7
+     - A full beat after held bytes (``%25`` then ``off/``, ``E0`` then ``A4 B8``) must emit 33
+       or 34 bytes.
+     - serious
+     - 39 slots out of the decoder, and a beat split in the segment stage at 32 kept bytes.
+     - ``test=directed``
+   * - R8
+     - One-cycle core events are lost on ``ctrl_clk``, and a command acts twice.
+     - serious
+     - Counters and status in the ``clk`` domain. Commands by toggle and edge detect.
+     - ``test=registers``
+   * - R9
+     - A 30 ps balance of the two clock trees fails hold on the crossings at FF.
+     - minor
+     - Balance the trees to 10 ps and budget hold buffers on every crossing bit.
+     - not yet run (clock tree stage)
+   * - R10
+     - The egress skid must cover every beat in flight when ``out_ready`` falls.
+     - minor
+     - Credit-counted issue and a skid of at least four beats, bypassed when empty.
+     - ``test=backpressure``
+   * - R11
+     - The budget table left out uncertainty and setup.
+     - minor
+     - Budgets corrected in :doc:`plan`.
+     - placed timing at SS (see ``runs/``)
+   * - R12
+     - If ``ctrl_clk`` were divided in test, its chains would see half the shifts.
+     - minor
+     - Both clocks run at 10 ns in shift.
+     - ``constraints/shift.sdc``, scan shift simulation (not yet run)
+   * - S1
+     - A third URI on a busy context overwrites a completed URI that waits for read-out.
+     - serious
+     - An end mark waits in the write stage until the context's earlier URI has been read, so
+       each context has at most one completed URI.
+     - ``test=keepalive`` (A 512, B 32, C 32 bytes on context 5)
+   * - S2
+     - Past 24 segments, the output depends on where the parser cuts its beats.
+     - serious
+     - Overflow is decided in byte order. From the first push past 24 the URI is flagged and
+       keeps later dot segments literally.
+     - ``test=overflow``, model unit tests (every split position)
+   * - S3
+     - A URI that normalizes to nothing has no legal egress beat.
+     - serious
+     - One beat with ``out_sop``, ``out_eop``, its flags and ``out_count`` = 0.
+     - ``test=keepalive``, ``test=directed``
+   * - S4
+     - A reset of either domain alone sends the core a command that nobody wrote.
+     - serious
+     - The ``clk`` copy follows the toggle during its own reset, and commands are masked while
+       either domain is in reset.
+     - ``test=resets`` (odd number of commands, then each reset alone)
+   * - S5
+     - On reset release the ports open one cycle before the logic behind them.
+     - serious
+     - Ports stay closed while the synchronized reset or its delayed copy is asserted.
+     - ``test=resets``, ``test=reset_lengths``
+   * - S6
+     - Skew between the ``clk`` and ``ctrl_clk`` pins is missing from the crossing budget.
+     - minor
+     - A maximum pin skew is stated in :doc:`integration` and applied to the crossings in
+       ``constraints/func.sdc``.
+     - setup and hold of the crossings in the ``func`` mode

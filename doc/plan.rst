@@ -1,0 +1,299 @@
+Lane plan
+=========
+
+``urc_lane`` normalizes the URI bytes of one 200 Gb/s port. Beats of 256 bits arrive from the
+HTTP parser on the north edge, are decoded and cleaned, lose their dot segments against a
+stack kept for each flow, and are written into a 32 KB buffer of 16 banks. When a URI ends, the
+lane reads its bytes back and streams them to the pattern matcher on the south edge. The lane is
+implemented flat in ASAP7 at 1.0 GHz, with 19 SRAM macros. What the ports and registers show is
+specified in :doc:`interface`. This page describes how the lane does it, and derives its sizes,
+floorplan and margins.
+
+Clocks and rates
+----------------
+
+A 200 Gb/s port delivers 256 bits every 1.28 ns, so the lane must take one beat per cycle at
+781 MHz or more. At 1.0 GHz it has 28% of headroom, which covers the cycles that the segment
+stage and the tail fetch can add. The lane has two clocks, ``clk`` at 1.0 ns for the data path
+and ``ctrl_clk`` at 2.0 ns for the AXI4-Lite slave. The chip's clock generator derives
+``ctrl_clk`` from ``clk`` at 2:1 and delivers both in phase at the west edge, so the constraints
+declare ``ctrl_clk`` as a generated clock of ``clk`` and every path between them is timed over
+one core cycle. No path between them has a synchronizer.
+
+A ``ctrl_clk`` register samples only every second core edge. Event counters and sticky status
+bits therefore live in the ``clk`` domain, and software only reads them. A write to
+``COMMAND`` flips a toggle flop in the ``ctrl_clk`` domain. The ``clk`` domain keeps a copy of
+the toggle that follows it on every edge, and acts once when the two differ. The action is
+masked while either domain is in reset, and the copy keeps following the toggle during its own
+reset, so neither reset alone produces a command.
+
+Resets
+------
+
+Each reset is synchronized into its own domain by two flops (``urc_reset_sync``), on assertion
+and on release. A third flop delays the synchronized reset by one cycle, and that delayed reset
+is the synchronous reset of every other flop of the domain. The ports are open only while
+neither the synchronized reset nor its delayed copy is asserted. On assertion the ports close
+one cycle before the logic resets, and on release they open in the cycle in which the logic
+leaves reset. Every clock gate is enabled while its domain's reset is asserted, so gated
+registers reset too. In test mode the synchronizers are bypassed and the clock gates are open.
+
+The minimum reset length of 4 cycles of the domain's clock covers the two synchronizer stages,
+the delayed reset and one edge of synchronous reset for every flop. No unit needs more than one
+edge, because all state, including the open and busy vectors, is cleared in parallel.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - ``clk``
+     - ``ctrl_clk``
+     - Case analysis
+   * - ``func``
+     - ``constraints/func.sdc``
+     - 1.0 ns
+     - 2.0 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+In test the clock generator bypasses its divider, so the tester drives both clocks at 10 ns and
+every chain sees every shift. Scan chains never mix ``clk`` and ``ctrl_clk`` registers.
+
+Pipeline
+--------
+
+One beat enters per cycle. Every stage has a valid/ready handshake and holds its beat until the
+next stage takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - I
+     - ``urc_ingress``
+     - port registers, two-entry skid, open vector, drop and abandon decisions, flow switch
+   * - D1
+     - ``urc_decode_escape``
+     - percent decoding with the escape carry
+   * - D2
+     - ``urc_decode_utf8``
+     - overlong UTF-8 with its carry, case fold, backslash, ``NUL``
+   * - S
+     - ``urc_segment``
+     - slash collapse, dot segments, depth, beat split into sub-beats
+   * - R
+     - ``urc_resolve``
+     - segment stack, write pointer, pop-and-rewind loop
+   * - P
+     - ``urc_pack``
+     - prefix sums of the kept bytes and the compaction crossbar
+   * - W
+     - ``urc_rotate``
+     - 512-byte limit, rotation to the write pointer, tail word merge, bank request register
+   * -
+     - ``urc_banks``
+     - 16 bank wrappers and the per-bank select
+   * -
+     - ``urc_readout``
+     - completed-URI queue, busy vector, read request register, bank select, egress
+   * -
+     - ``urc_context``
+     - parking and loading of flow state in the three context macros
+   * -
+     - ``urc_regs``, ``urc_counters``
+     - AXI4-Lite slave and ``CONFIG`` on ``ctrl_clk``, counters and status on ``clk``
+
+Slots
+~~~~~
+
+Bytes keep their place in the beat, with a valid bit, until the pack stage. Bytes held at the
+end of one beat (a partial escape, or a UTF-8 lead that could start an overlong form) can turn
+out to be literal in the next beat, so a beat grows. The decoder therefore passes 39 slots: two
+for UTF-8 bytes released from the beat before, five for escape bytes released from the beat
+before (``%uHHH`` is the longest held form), and the 32 positions of the beat. A decoded byte
+sits in the slot of the last raw byte of its form. At an end mark nothing is held.
+
+Segment events
+~~~~~~~~~~~~~~
+
+The segment stage splits a beat into sub-beats, one a cycle. A sub-beat starts with an optional
+rewind and then carries kept bytes with their pushes. It holds at most ``EVENTS_PER_CYCLE``
+segment ends and at most 32 kept bytes, and a rewind can only come before its first kept byte.
+The stage resolves the segment ends of a cycle in a chain of ``EVENTS_PER_CYCLE`` small steps,
+each of which updates the depth, the literal mode and the kind of the open segment (empty,
+``.``, ``..`` or other). The dots of a ``.`` or ``..`` segment that ends inside the beat are
+dropped. A segment still open at the end of the beat is written as it stands, and if it turns
+out to be a dot segment, a rewind in a later beat removes it.
+
+``EVENTS_PER_CYCLE`` is the sizing parameter, with an accepted range of 2 to 6. It sets the
+length of that chain and the number of stack write ports. It is 4 in this build.
+
+Pop and rewind
+~~~~~~~~~~~~~~
+
+The resolver keeps 24 segment start offsets and the write pointer, each 10 bits and saturating
+at 512. For each sub-beat it computes ``base`` as the stack entry named by the rewind, or else
+the write pointer, then the new write pointer ``base + kept`` and the pushed entries ``base +
+offset``. The depth itself is kept by the segment stage, which sends the entry indices, so the
+loop in the resolver is a 24:1 multiplexer and a row of saturating adders that closes in one
+cycle.
+
+Buffer layout
+-------------
+
+Context ``c``'s byte offset ``o`` (0 to 511) is in bank ``o[6:3]`` at address ``{c, o[8:7]}``,
+in byte lane ``o[2:0]``. A beat therefore writes four or five neighbouring banks, and bank
+``b`` takes slice ``b mod 4`` of the rotated beat. The write bus along the strip is one beat
+wide, plus the merged first word, and the full 1,024-bit width exists only at the bank pins.
+Beat ``j`` of a URI is read from banks ``4(j mod 4)`` to ``4(j mod 4) + 3`` at address
+``{c, j / 4}``.
+
+The macros have no write mask, so every write is a whole word whose bytes below the write
+pointer are right. The word that holds the write pointer (the tail word) is kept in a register
+and merged into the first word of each write. After a rewind into another word, or after a flow
+is loaded, the tail word is fetched from its bank first. The fetch goes through the same bank
+request register as the writes, so it always follows a write of the same word.
+
+Each bank makes one access a cycle. A write comes before a tail fetch, which comes before a
+read-out request. The read-out arbitrates before its request register, against the banks that
+the write stage has claimed for the next cycle, so a request that has been issued is never
+delayed.
+
+Flow state
+----------
+
+The active flow's carries live in flops in D1, D2, S, R and W. Two 64-bit vectors mark each
+context open (in the ingress) and busy (in the read-out). The context macros are never read for
+a context that is not open, because a reset does not clear them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Word
+   * - ``fakeram7_64x256``
+     - ``u_context.u_stack``
+     - 24 stack entries of 10 bits and the 5-bit depth (245 bits)
+   * - ``fakeram7_64x28``
+     - ``u_context.u_escape``
+     - escape carry (16 bits) and UTF-8 carry (8 bits)
+   * - ``fakeram7_64x28``
+     - ``u_context.u_pointer``
+     - write pointer (10 bits), URI flags (8 bits), literal mode and segment kind (3 bits)
+
+When a beat of another context arrives, the ingress holds it. If the active flow is still open,
+the lane waits until D1 to W are empty and writes the carries to the three macros. If the new
+beat has no start mark, the lane then reads the new context's carries and loads them. A beat with
+a start mark begins from clean carries and needs no load. The write stage fetches the tail word
+before its first write.
+
+A new URI can start on a busy context. A write of word ``w`` of a busy context waits until the
+read-out has issued the read of that word, and an end mark waits in W until the context's earlier
+URI has been read completely. Each context therefore has at most one completed URI in the
+queue, and a third URI can never overwrite a second one that waits.
+
+Read-out
+--------
+
+The completed-URI queue holds context, length and flags in end-mark order. The head URI issues
+one beat a cycle while a credit is free and its four banks are free. The request register sits
+at the centre of the strip. The bank captures the address at the next edge, the data returns
+through the 4:1 bank select into the data register at the edge after, and the egress register
+drives the port one edge later, so the latency is exactly 3 cycles for every bank. A bank read
+cannot be held, because ``rd_out`` is defined for one cycle only. The read-out therefore issues
+against credits, and the skid behind the data register holds every beat in flight when
+``out_ready`` falls. The skid is bypassed when it is empty.
+
+Throughput
+----------
+
+Back-to-back 256-byte URIs take 8 beats each at the ingress and 8 at the egress, and need no
+load. Their read-out overlaps the next URI, on the same context or another, so the spacing of
+the end marks at the egress is set by the ingress rate plus the cycles lost to bank conflicts
+between the writes and the read-out. The required bound is 18 cycles a URI. The testbench's
+workload measures it (``FIGURE uri_cycles``).
+
+Floorplan
+---------
+
+The outline is recomputed from the first synthesis and fixed at RTL freeze. See
+:ref:`floorplan-derivation`.
+
+.. _floorplan-derivation:
+
+Derivation
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - macros
+     - 12,968 um2
+     - 16 x 16.72 x 42.0, 33.25 x 46.8 and 2 x 14.63 x 6.0 um
+   * - standard cells
+     - to be measured
+     - first synthesis with scan
+   * - core at 47% utilization
+     - (cells + macros) / 0.47
+     -
+   * - core width and height
+     - about 4:1
+     -
+
+The banks form one row along the strip in bank order from west to east. Bank ``2p`` is mirrored
+(MY) and bank ``2p+1`` is not (R0), so each pair's pins face a shared channel of about 5 um,
+and the pairs abut back to back. Channels under 14 um get no tap row, so they carry a placement
+blockage and hold only wires. The 64x256 stands at the east end of the row, mirrored so that its
+pins face the context logic east of it, and the two 64x28 sit above it. The ingress pins span the
+middle of the north edge and the egress pins the middle of the south edge, byte 0 at the west,
+with the control pins of each interface between bytes 15 and 16. The control, clock, reset and
+test pins are on the west edge. The east edge has no pins.
+
+Power
+-----
+
+The grid uses M1 and M2 rails, M5 and M6 straps that also reach the macros' M4 pins, and M8 and
+M9 straps that carry the block's power pins. Signals use M1 to M7. Static IR drop must stay
+within 3% per rail with the macros' power at full access rate added to the simulated power
+(2.0 mW a bank, 3.0 mW for the 64x256, 0.8 mW a 64x28). The macros' timing views are typical
+only, so every figure that rests on them is an estimate, and their pins are derated by 10%.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at SS with OCV
+   * - pop-and-rewind loop
+     - one cycle, about 600 ps of logic
+   * - request register to the farthest bank's pins (about 210 um)
+     - 1,000 - 30 - 55 = 915 ps
+   * - farthest bank's ``rd_out`` through the select to the data register
+     - 1,000 - 240 - 30 - 25 = 705 ps
+   * - ingress and egress pins to their registers
+     - 1,000 - 400 - 30 = 570 ps
+   * - AXI pins to their registers
+     - 2,000 - 1,100 - 30 = 870 ps
+   * - bank inputs, hold at FF
+     - 55 + 8 = 63 ps, met by delay cells near the channel mouths
+   * - crossings between ``clk`` and ``ctrl_clk``, hold at FF
+     - 10 ps of tree imbalance, 5% OCV on both trees, 8 ps of uncertainty and the pin skew
+       allowed in :doc:`integration`
+
+All figures are before the 5% late derate on the path itself.
