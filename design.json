@@ -16,6 +16,7 @@
     "rtl/urc_pack.sv",
     "rtl/urc_rotate.sv",
     "rtl/urc_banks.sv",
+    "rtl/urc_readout_fifo.sv",
     "rtl/urc_readout.sv",
     "rtl/urc_context.sv",
     "rtl/urc_counters.sv",
@@ -24,16 +25,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ctrl_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ctrl_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ctrl_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "urc_lane_tb",
-    "files": ["tb/urc_lane_tb.sv"],
+    "files": [
+      "tb/urc_lane_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -50,9 +73,24 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/urc_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_uri_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_uri_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

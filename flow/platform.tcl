@@ -1,0 +1,130 @@
+# ASAP7 views for the OpenROAD stages
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set macros {fakeram_256x64 fakeram7_64x256 fakeram7_64x28}
+
+source $platform_dir/liberty_suppressions.tcl
+
+# Read the slow-corner Liberty, standard cells first for ps and fF
+foreach vt {LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+}
+read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz]
+foreach macro $macros {
+    read_liberty $lib_dir/$macro.lib
+}
+
+# Keep repair to LVT once the design is linked
+# The RVT view only serves the port driver, and SLVT stays readable for a later swap within the specification's share.
+proc set_platform_dont_use {} {
+    set_dont_use [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
+    set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}]
+}
+
+# Read the technology and cell views
+proc read_platform_lef {} {
+    global platform_dir macros
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+    foreach macro $macros {
+        read_lef $platform_dir/lef/$macro.lef
+    }
+}
+
+# Set layer resistance and capacitance
+proc set_platform_rc {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+    # The platform gives M8 and M9 no resistance, which the drop analysis refuses.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Read the constraints and fail on any name that matches nothing
+proc read_constraints {sdc} {
+    set log [file join $::env(BUILD_DIR) [file rootname [file tail $sdc]].read.log]
+    tee -quiet -file $log [list read_sdc $sdc]
+    set missing {}
+    set handle [open $log]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp -nocase {not found|No such|matches nothing} $line]} {
+            lappend missing $line
+        }
+    }
+    close $handle
+    if {[llength $missing]} {
+        puts [join $missing "\n"]
+        error "$sdc names objects that do not exist"
+    }
+    puts "Read $sdc cleanly"
+}
+
+# Fail on a macro off the placement grid, outside the core or overlapping another
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set row [lindex [$block getRows] 0]
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    set boxes {}
+    set faults 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            puts "ERROR: macro $name is not fixed"
+            incr faults
+        }
+        if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+            puts "ERROR: macro $name lies outside the core"
+            incr faults
+        }
+        if {($x0 - [$core xMin]) % $site_width || ($y0 - [$core yMin]) % $row_height} {
+            puts "ERROR: macro $name is off the placement grid"
+            incr faults
+        }
+        foreach other $boxes {
+            lassign $other other_name ox0 oy0 ox1 oy1
+            if {$x0 < $ox1 && $x1 > $ox0 && $y0 < $oy1 && $y1 > $oy0} {
+                puts "ERROR: macro $name overlaps $other_name"
+                incr faults
+            }
+        }
+        lappend boxes [list $name $x0 $y0 $x1 $y1]
+    }
+    if {$faults} {
+        error "$faults macro placement faults"
+    }
+    puts "Macros legal: [llength $boxes] inside the core, on grid, without overlap"
+}
+
+# Fail on a supply pin that no net reaches
+proc check_supply_pins {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                if {$open < 10} {
+                    puts "ERROR: [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+                }
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "$open supply pins unconnected"
+    }
+    puts "Every supply pin is connected"
+}

@@ -1,0 +1,106 @@
+// Read-out FIFO
+
+module urc_readout_fifo #(
+  parameter int DEPTH = 4,
+  parameter int WIDTH = 8
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic test_mode,
+  input  logic push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic pop,
+  output logic empty,
+  output logic [WIDTH-1:0] head_data
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_next;
+  logic [DEPTH-1:0] read_select;
+  logic last_entry;
+  logic read_clock;
+  logic [WIDTH-1:0] selected [DEPTH];
+
+  // Find the entry that a pop empties
+  assign read_next = read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
+  assign last_entry = read_next == write_pointer;
+
+  // Advance the write pointer and the empty flag
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      empty <= 1'b1;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
+      end
+      if (push) begin
+        empty <= 1'b0;
+      end else if (pop && last_entry) begin
+        empty <= 1'b1;
+      end
+    end
+  end
+
+  // Advance the read pointer on a gated clock, since pop is late and the one-hot copy is wide
+  urc_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(pop || reset),
+    .test_enable(test_mode),
+    .gclk(read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (reset) begin
+      read_pointer <= '0;
+      read_select <= DEPTH'(1);
+    end else begin
+      read_pointer <= read_next;
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+    end
+  end
+
+  // Write each entry on its own gated clock
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic write_enable;
+    logic entry_clock;
+    logic [WIDTH-1:0] entry;
+
+    assign write_enable = (push && write_pointer == POINTER_BITS'(i)) || reset;
+
+    urc_clock_gate u_gate (
+      .clk(clk),
+      .enable(write_enable),
+      .test_enable(test_mode),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= push_data;
+    end
+
+    assign selected[i] = entry & {WIDTH{read_select[i]}};
+  end
+
+  // Read the oldest entry
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_data = head_data | selected[i];
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check for overflow and underflow
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(push && !pop && !empty && read_pointer == write_pointer)) else $error("urc_readout_fifo: push into a full FIFO");
+      assert (!(pop && empty)) else $error("urc_readout_fifo: pop from an empty FIFO");
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,282 @@
+// Buffer write stage
+
+module urc_rotate
+  import urc_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic test_mode,
+
+  input  logic s_valid,
+  output logic s_ready,
+  input  logic [5:0] s_ctx,
+  input  logic s_sop,
+  input  logic s_eop,
+  input  logic [7:0] s_flags,
+  input  logic [5:0] s_count,
+  input  logic [255:0] s_data,
+  input  logic [OFFSET_BITS-1:0] s_base,
+
+  output logic [15:0] write_mask,
+  output logic [5:0] write_ctx,
+  output logic [3:0] write_first_bank,
+  output logic [1:0] write_row,
+  output logic [63:0] write_first_data,
+  output logic [3:0][63:0] write_slice_data,
+  output logic fetch_valid,
+  output logic [3:0] fetch_bank,
+  output logic [1:0] fetch_row,
+  output logic [15:0] next_bank_mask,
+  input  logic [15:0][63:0] bank_read_data,
+
+  input  logic [63:0] busy_contexts,
+  input  logic head_valid,
+  input  logic [5:0] head_ctx,
+  input  logic [4:0] head_next_beat,
+  output logic done_valid,
+  output logic [5:0] done_ctx,
+  output logic [OFFSET_BITS-1:0] done_length,
+  output logic [7:0] done_flags,
+
+  output logic [7:0] park_flags,
+  input  logic load_enable,
+  input  logic [7:0] load_flags,
+  input  logic [OFFSET_BITS-1:0] load_pointer,
+
+  output logic idle
+);
+
+  logic [OFFSET_BITS-1:0] sum;
+  logic [5:0] low_sum;
+  logic [3:0] last_beat;
+  logic clipped;
+  logic has_bytes;
+  logic [OFFSET_BITS-1:0] end_offset;
+  logic [2:0] lane;
+  logic [5:0] first_word;
+  logic [5:0] span_sum;
+  logic [2:0] span;
+  logic [5:0] last_word;
+  logic [4:0] span_mask;
+  logic [31:0] span_mask_wide;
+  logic [15:0] mask;
+  logic [511:0] ring_wide;
+  logic [3:0][63:0] ring;
+  logic [63:0] first_bytes;
+  logic [63:0] fetched_word;
+  logic [63:0] first_data;
+  logic [7:0] uri_flags;
+  logic [7:0] flags_next;
+  logic tail_valid;
+  logic [5:0] tail_word;
+  logic [63:0] tail_data;
+  logic [63:0] fetched_data;
+  logic tail_fetched;
+  logic tail_first;
+  logic [1:0] tail_slice;
+  logic fetch_return;
+  logic [15:0] return_select;
+  logic write_pending;
+  logic need_merge;
+  logic tail_hit;
+  logic source_ready;
+  logic context_busy;
+  logic read_ahead;
+  logic write_blocked;
+  logic done_blocked;
+  logic advance;
+  logic write_go;
+  logic issue_fetch;
+  logic request_gclk;
+  logic fetch_gclk;
+
+  // Clip at the end of the buffer
+  assign sum = s_base + OFFSET_BITS'(s_count);
+  assign low_sum = 6'(s_base[4:0]) + s_count;
+  assign clipped = s_base[OFFSET_BITS-1] ? (s_count != 6'd0) : ((s_base[8:5] == 4'hF) && (low_sum > 6'd32));
+  assign has_bytes = (s_count != 6'd0) && !s_base[OFFSET_BITS-1];
+  assign end_offset = clipped ? OFFSET_BITS'(URI_BYTES) : sum;
+
+  // Find the words of the sub-beat
+  assign lane = s_base[2:0];
+  assign first_word = s_base[8:3];
+  assign span_sum = 6'(lane) + s_count - 6'd1;
+  assign span = clipped ? {1'b0, ~s_base[4:3]} : span_sum[5:3];
+  assign last_word = first_word + 6'(span);
+
+  // Find the beat of the last word without the full-width sum
+  assign last_beat = clipped ? 4'hF : s_base[8:5] + 4'((low_sum - 6'd1) >> 5);
+
+  // Mark the banks of those words
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      span_mask[i] = 3'(i) <= span;
+    end
+  end
+
+  assign span_mask_wide = {11'd0, span_mask, 11'd0, span_mask} << first_word[3:0];
+  assign mask = span_mask_wide[15:0] | span_mask_wide[31:16];
+
+  // Rotate the beat to its ring position
+  assign ring_wide = {s_data, s_data} << {s_base[4:0], 3'd0};
+  assign ring = ring_wide[511:256];
+
+  // Merge the bytes below the pointer into the first word
+  assign first_bytes = s_data[63:0] << {lane, 3'd0};
+  // Select the fetched word with one-hot registers to keep the select fanout low
+  always_comb begin
+    fetched_word = 64'd0;
+    for (int b = 0; b < 16; b++) begin
+      fetched_word = fetched_word | (return_select[b] ? bank_read_data[b] : 64'd0);
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      first_data[8*l +: 8] = (3'(l) < lane) ? tail_data[8*l +: 8] : first_bytes[8*l +: 8];
+    end
+  end
+
+  // Decide between write, fetch and wait
+  assign need_merge = has_bytes && (lane != 3'd0);
+  assign tail_hit = tail_valid && (tail_word == first_word);
+  assign source_ready = !need_merge || tail_hit;
+  assign issue_fetch = s_valid && !reset && need_merge && !tail_hit && !fetch_return && !fetch_valid;
+
+  // Hold writes and end marks of a context in read-out
+  assign context_busy = busy_contexts[s_ctx] || (done_valid && (done_ctx == s_ctx));
+  assign read_ahead = head_valid && (head_ctx == s_ctx) && ({1'b0, last_beat} < head_next_beat);
+  assign write_blocked = has_bytes && context_busy && !read_ahead;
+  assign done_blocked = s_eop && context_busy;
+
+  assign advance = s_valid && !reset && source_ready && !write_blocked && !done_blocked;
+  assign write_go = advance && has_bytes;
+  assign s_ready = advance;
+
+  // Tell the read-out which banks the request register takes
+  always_comb begin
+    next_bank_mask = write_go ? mask : 16'd0;
+    if (issue_fetch) begin
+      next_bank_mask[first_word[3:0]] = 1'b1;
+    end
+  end
+
+  // Accumulate flags of the URI
+  assign flags_next = (s_sop ? 8'd0 : uri_flags) | s_flags | (8'(clipped) << FLAG_LENGTH);
+  assign park_flags = uri_flags;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      uri_flags <= '0;
+    end else if (load_enable) begin
+      uri_flags <= load_flags;
+    end else if (advance) begin
+      uri_flags <= flags_next;
+    end
+  end
+
+  // Load the request register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_mask <= '0;
+      write_ctx <= '0;
+      write_first_bank <= '0;
+      write_row <= '0;
+      fetch_valid <= 1'b0;
+      fetch_bank <= '0;
+      fetch_row <= '0;
+      fetch_return <= 1'b0;
+      return_select <= '0;
+      write_pending <= 1'b0;
+    end else begin
+      write_mask <= write_go ? mask : 16'd0;
+      fetch_valid <= issue_fetch;
+      fetch_return <= fetch_valid;
+      return_select <= fetch_valid ? (16'd1 << fetch_bank) : 16'd0;
+      write_pending <= write_go;
+      if (write_go || issue_fetch) begin
+        write_ctx <= s_ctx;
+      end
+      if (write_go) begin
+        write_first_bank <= first_word[3:0];
+        write_row <= first_word[5:4];
+      end
+      if (issue_fetch) begin
+        fetch_bank <= first_word[3:0];
+        fetch_row <= first_word[5:4];
+      end
+    end
+  end
+
+  urc_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(write_go | reset),
+    .test_enable(test_mode),
+    .gclk(request_gclk)
+  );
+
+  always_ff @(posedge request_gclk) begin
+    write_first_data <= first_data;
+    write_slice_data <= ring;
+  end
+
+  // Keep the last written or fetched word
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_valid <= 1'b0;
+      tail_word <= '0;
+      tail_fetched <= 1'b0;
+      tail_first <= 1'b0;
+      tail_slice <= '0;
+    end else if (load_enable) begin
+      tail_valid <= 1'b0;
+    end else if (fetch_return) begin
+      tail_valid <= 1'b1;
+      tail_word <= first_word;
+      tail_fetched <= 1'b1;
+    end else if (write_go) begin
+      tail_valid <= 1'b1;
+      tail_word <= last_word;
+      tail_fetched <= 1'b0;
+      tail_first <= span == 3'd0;
+      tail_slice <= last_word[1:0];
+    end else if (advance && s_sop) begin
+      tail_valid <= 1'b0;
+    end
+  end
+
+  urc_clock_gate u_fetch_gate (
+    .clk(clk),
+    .enable(fetch_return | reset),
+    .test_enable(test_mode),
+    .gclk(fetch_gclk)
+  );
+
+  always_ff @(posedge fetch_gclk) begin
+    fetched_data <= fetched_word;
+  end
+
+  // Read the last written word back from the request register, which holds it until the next
+  // write, so the tail needs no copy of its own.
+  assign tail_data = tail_fetched ? fetched_data : (tail_first ? write_first_data : write_slice_data[tail_slice]);
+
+  // Retire the end mark
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      done_valid <= 1'b0;
+      done_ctx <= '0;
+      done_length <= '0;
+      done_flags <= '0;
+    end else begin
+      done_valid <= advance && s_eop;
+      if (advance && s_eop) begin
+        done_ctx <= s_ctx;
+        done_length <= end_offset;
+        done_flags <= flags_next;
+      end
+    end
+  end
+
+  assign idle = !fetch_valid && !fetch_return && !write_pending;
+
+endmodule

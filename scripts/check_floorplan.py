@@ -1,0 +1,199 @@
+"""Floorplan targets of urc_lane on a placed database."""
+
+import os
+import re
+import sys
+
+import odb
+
+UTILIZATION = 47.0
+UTILIZATION_PLACED_SPAN = (42.0, 55.0)
+ASPECT_SPAN = (3.5, 5.0)
+CHANNEL_LIMIT = 14.0
+TOP_SIGNAL_LAYER = "M7"
+FLOW_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "flow.mk")
+
+misses = []
+
+
+def report(item, passed, detail):
+    print(f"{'PASS' if passed else 'MISS'}  {item}: {detail}")
+    if not passed:
+        misses.append(item)
+
+
+def flow_setting(name):
+    with open(FLOW_FILE) as handle:
+        for line in handle:
+            match = re.match(rf"{name}\s*\?=\s*(\S*)", line)
+            if match:
+                return match.group(1)
+    return None
+
+
+def box_um(box, dbu):
+    return (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
+
+
+if len(sys.argv) < 2:
+    sys.exit("usage: check_floorplan.py DATABASE")
+print(f"Checking {sys.argv[1]}")
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+tech = database.getTech()
+core = box_um(block.getCoreArea(), dbu)
+die = box_um(block.getDieArea(), dbu)
+core_width = core[2] - core[0]
+core_height = core[3] - core[1]
+
+# Utilization, setting and placed
+setting = flow_setting("CORE_UTILIZATION")
+report("utilization setting", setting is not None and float(setting) == UTILIZATION,
+       f"CORE_UTILIZATION = {setting}, target {UTILIZATION:.0f}%")
+macro_area = 0.0
+cell_area = 0.0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    area = master.getWidth() * master.getHeight() / dbu / dbu
+    if master.isBlock():
+        macro_area += area
+    elif master.getType() not in ("CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"):
+        cell_area += area
+placed = 100.0 * (cell_area + macro_area) / (core_width * core_height)
+report("utilization placed", UTILIZATION_PLACED_SPAN[0] <= placed <= UTILIZATION_PLACED_SPAN[1],
+       f"{placed:.1f}% of cells and macros over the core, expected {UTILIZATION_PLACED_SPAN[0]:.0f} to {UTILIZATION_PLACED_SPAN[1]:.0f}%")
+
+# Aspect ratio
+aspect = core_width / core_height
+report("aspect", ASPECT_SPAN[0] <= aspect <= ASPECT_SPAN[1],
+       f"core {core_width:.2f} x {core_height:.2f} um, {aspect:.2f}:1")
+
+# Pin edges
+expected_edge = lambda name: "north" if name.startswith("in_") else "south" if name.startswith("out_") else "west"
+wrong = []
+unplaced = []
+signal_ports = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
+for bterm in signal_ports:
+    name = bterm.getName()
+    boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+    if not boxes:
+        unplaced.append(name)
+        continue
+    x0, y0, x1, y1 = box_um(boxes[0], dbu)
+    edges = []
+    if abs(y1 - die[3]) < 1e-3:
+        edges.append("north")
+    if abs(y0 - die[1]) < 1e-3:
+        edges.append("south")
+    if abs(x0 - die[0]) < 1e-3:
+        edges.append("west")
+    if abs(x1 - die[2]) < 1e-3:
+        edges.append("east")
+    if edges != [expected_edge(name)]:
+        wrong.append(f"{name} on {edges or 'no edge'}")
+report("pin edges", not wrong and not unplaced,
+       f"{len(signal_ports)} signal ports, in_* north, out_* south, others west, none east"
+       + (f"; wrong: {', '.join(wrong[:5])}" if wrong else "")
+       + (f"; unplaced: {', '.join(unplaced[:5])}" if unplaced else ""))
+
+# Byte order on both long edges
+for prefix, edge in (("in_data", "north"), ("out_data", "south")):
+    positions = []
+    for bterm in block.getBTerms():
+        match = re.fullmatch(rf"{prefix}\[(\d+)\]", bterm.getName())
+        boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if match and boxes:
+            positions.append((int(match.group(1)), boxes[0].xMin() / dbu))
+    positions.sort()
+    ordered = len(positions) == 256 and all(a[1] < b[1] for a, b in zip(positions, positions[1:]))
+    span = f"{positions[0][1]:.1f} to {positions[-1][1]:.1f} um" if positions else "none"
+    report(f"{prefix} order", ordered, f"{len(positions)} bits, bit 0 at the west, from {span}")
+
+# Macros by master
+banks = {}
+stack = []
+side = []
+for inst in block.getInsts():
+    master = inst.getMaster().getName()
+    if master == "fakeram_256x64":
+        match = re.search(r"g_bank\\?\[(\d+)\\?\]", inst.getName())
+        banks[int(match.group(1)) if match else -1] = inst
+    elif master == "fakeram7_64x256":
+        stack.append(inst)
+    elif master == "fakeram7_64x28":
+        side.append(inst)
+report("macro count", sorted(banks) == list(range(16)) and len(stack) == 1 and len(side) == 2,
+       f"{len(banks)} banks, {len(stack)} 64x256, {len(side)} 64x28")
+
+# Bank order and orientation
+faults = []
+previous_x = None
+for index in sorted(banks):
+    inst = banks[index]
+    want = "MY" if index % 2 == 0 else "R0"
+    if inst.getOrient() != want:
+        faults.append(f"bank {index} is {inst.getOrient()}, not {want}")
+    x0 = inst.getBBox().xMin() / dbu
+    if previous_x is not None and x0 <= previous_x:
+        faults.append(f"bank {index} is not east of bank {index - 1}")
+    previous_x = x0
+for pair in range(8):
+    if 2 * pair in banks and 2 * pair + 1 in banks:
+        gap = (banks[2 * pair + 1].getBBox().xMin() - banks[2 * pair].getBBox().xMax()) / dbu
+        if not 4.0 <= gap <= 6.0:
+            faults.append(f"pair {pair} pin channel is {gap:.2f} um")
+report("bank order and orientation", not faults and banks,
+       "banks 0 to 15 west to east, 2p MY and 2p+1 R0, pin channels of about 5 um" + (f"; {'; '.join(faults)}" if faults else ""))
+
+# Context macros
+faults = []
+if stack and banks:
+    stack_box = box_um(stack[0].getBBox(), dbu)
+    if stack[0].getOrient() != "MY":
+        faults.append(f"64x256 is {stack[0].getOrient()}, not MY")
+    if stack_box[0] < box_um(banks[max(banks)].getBBox(), dbu)[2] - 1e-3:
+        faults.append("64x256 is not east of bank 15")
+    for inst in side:
+        side_box = box_um(inst.getBBox(), dbu)
+        if inst.getOrient() != "MY":
+            faults.append(f"{inst.getName()} is {inst.getOrient()}, not MY")
+        if side_box[1] < stack_box[3] - 1e-3:
+            faults.append(f"{inst.getName()} is not above the 64x256")
+report("context macro orientation", not faults and stack,
+       "64x256 MY east of the bank row, both 64x28 MY above it" + (f"; {'; '.join(faults)}" if faults else ""))
+
+# Blockages in narrow channels
+boxes = [box_um(inst.getBBox(), dbu) for inst in block.getInsts() if inst.getMaster().isBlock()]
+blockages = [box_um(blockage.getBBox(), dbu) for blockage in block.getBlockages()]
+channels = []
+for a in boxes:
+    for b in boxes:
+        low, high = max(a[1], b[1]), min(a[3], b[3])
+        if b[0] >= a[2] and b[0] - a[2] < CHANNEL_LIMIT and high > low:
+            between = (a[2], low, b[0], high)
+            if b[0] - a[2] > 1e-3 and not any(c[0] < between[2] and c[2] > between[0] and c[1] < between[3] and c[3] > between[1] for c in boxes):
+                channels.append(between)
+uncovered = [c for c in channels
+             if not any(k[0] <= c[0] + 1e-3 and k[2] >= c[2] - 1e-3 and k[1] <= c[1] + 1e-3 and k[3] >= c[3] - 1e-3 for k in blockages)]
+report("narrow channel blockages", not uncovered,
+       f"{len(channels)} channels under {CHANNEL_LIMIT:.0f} um between macros, {len(blockages)} blockages"
+       + (f"; open: {', '.join(f'({c[0]:.2f}, {c[1]:.2f})' for c in uncovered[:5])}" if uncovered else ""))
+
+# Signal layer limit
+top = block.getMaxRoutingLayer()
+top_layer = tech.findRoutingLayer(top) if top > 0 else None
+limit = tech.findLayer(TOP_SIGNAL_LAYER).getRoutingLevel()
+high_pins = [bterm.getName() for bterm in signal_ports
+             for pin in bterm.getBPins() for box in pin.getBoxes()
+             if box.getTechLayer().getRoutingLevel() > limit]
+high_wires = [net.getName() for net in block.getNets()
+              if not net.getSigType() in ("POWER", "GROUND") and net.getWire() is not None
+              and any(shape.getTechLayer().getRoutingLevel() > limit for shape in net.getWire().getShapes() if shape.getTechLayer() is not None)]
+report("signal layers", top_layer is not None and top <= limit and not high_pins and not high_wires,
+       f"top signal layer {top_layer.getName() if top_layer else 'unset'}, limit {TOP_SIGNAL_LAYER}, "
+       f"{len(high_pins)} pins and {len(high_wires)} nets above it")
+
+print(f"{len(misses)} misses" if misses else "Floorplan targets met")
+sys.exit(1 if misses else 0)
