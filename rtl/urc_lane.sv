@@ -403,6 +403,7 @@ module urc_lane
     .s_count(pack_count),
     .s_data(pack_data),
     .s_base(pack_base),
+    .s_hold_dots(pack_hold_dots),
     .write_mask(write_mask),
     .write_ctx(write_ctx),
     .write_first_bank(write_first_bank),

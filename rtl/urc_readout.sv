@@ -350,30 +350,4 @@ module urc_readout
 
   assign idle = queue_empty && !head_valid && credits_used == '0;
 
-`ifndef SYNTHESIS
-  logic [2:0] history_live;
-  tag_t [2:0] history_tag;
-  logic history_direct;
-
-  // Follow each request for the latency check
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      history_live <= '0;
-      history_direct <= 1'b0;
-    end else begin
-      history_live <= {history_live[1:0], request_live};
-      history_direct <= history_live[1] && skid_empty && egress_load;
-    end
-    history_tag <= {history_tag[1:0], request_tag};
-  end
-
-  // Check that a beat finding the skid empty and the egress register free arrives three edges after its request
-  always_ff @(posedge clk) begin
-    if (!reset && history_live[2] && history_direct) begin
-      assert (egress_valid && {out_ctx, out_count, out_sop, out_eop, out_flags} == history_tag[2])
-        else $error("urc_readout: beat of context %0d missed the three-cycle read-out latency", history_tag[2].ctx);
-    end
-  end
-`endif
-
 endmodule

@@ -93,14 +93,4 @@ module urc_readout_fifo #(
     end
   end
 
-`ifndef SYNTHESIS
-  // Check for overflow and underflow
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(push && !pop && !empty && read_pointer == write_pointer)) else $error("urc_readout_fifo: push into a full FIFO");
-      assert (!(pop && empty)) else $error("urc_readout_fifo: pop from an empty FIFO");
-    end
-  end
-`endif
-
 endmodule

@@ -16,6 +16,7 @@ module urc_rotate
   input  logic [5:0] s_count,
   input  logic [255:0] s_data,
   input  logic [OFFSET_BITS-1:0] s_base,
+  input  logic [1:0] s_hold_dots,
 
   output logic [15:0] write_mask,
   output logic [5:0] write_ctx,
@@ -50,6 +51,7 @@ module urc_rotate
   logic [5:0] low_sum;
   logic [3:0] last_beat;
   logic clipped;
+  logic length_lost;
   logic has_bytes;
   logic [OFFSET_BITS-1:0] end_offset;
   logic [2:0] lane;
@@ -94,6 +96,9 @@ module urc_rotate
   assign sum = s_base + OFFSET_BITS'(s_count);
   assign low_sum = 6'(s_base[4:0]) + s_count;
   assign clipped = s_base[OFFSET_BITS-1] ? (s_count != 6'd0) : ((s_base[8:5] == 4'hF) && (low_sum > 6'd32));
+
+  // Leave speculative dots out of LENGTH, since a later rewind can still remove them
+  assign length_lost = (11'(s_base) + 11'(s_count) - 11'(s_hold_dots)) > 11'(URI_BYTES);
   assign has_bytes = (s_count != 6'd0) && !s_base[OFFSET_BITS-1];
   assign end_offset = clipped ? OFFSET_BITS'(URI_BYTES) : sum;
 
@@ -162,7 +167,7 @@ module urc_rotate
   end
 
   // Accumulate flags of the URI
-  assign flags_next = (s_sop ? 8'd0 : uri_flags) | s_flags | (8'(clipped) << FLAG_LENGTH);
+  assign flags_next = (s_sop ? 8'd0 : uri_flags) | s_flags | (8'(length_lost) << FLAG_LENGTH);
   assign park_flags = uri_flags;
 
   always_ff @(posedge clk) begin

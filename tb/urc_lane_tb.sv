@@ -1,0 +1,2172 @@
+// Lane testbench
+
+module urc_lane_tb;
+
+  localparam int STIM_DEPTH = 16384;
+  localparam int EXPECT_DEPTH = 16384;
+  localparam int CASE_DEPTH = 4096;
+  localparam logic [287:0] TERMINATOR = '1;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONFIG = 12'h004;
+  localparam logic [11:0] ADDR_COMMAND = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_URIS_IN = 12'h010;
+  localparam logic [11:0] ADDR_URIS_OUT = 12'h014;
+  localparam logic [11:0] ADDR_BEATS_DROPPED = 12'h018;
+  localparam logic [11:0] ADDR_URIS_ABANDONED = 12'h01C;
+  localparam logic [11:0] ADDR_COUNT_ERRORS = 12'h020;
+  localparam logic [11:0] ADDR_ANOMALY_URIS = 12'h024;
+
+  localparam logic [31:0] ID_VALUE = 32'h55524301;
+  localparam logic [31:0] CONFIG_RESET = 32'h0000003F;
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  localparam int URIS_IN = 0;
+  localparam int URIS_OUT = 1;
+  localparam int BEATS_DROPPED = 2;
+  localparam int URIS_ABANDONED = 3;
+  localparam int COUNT_ERRORS = 4;
+  localparam int ANOMALY_URIS = 5;
+  localparam int STATUS = 6;
+
+  localparam logic [7:0] FLAG_UNICODE = 8'h04;
+  localparam logic [7:0] FLAG_OVERLONG = 8'h08;
+  localparam logic [7:0] FLAG_TRAVERSAL = 8'h10;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_BURSTY = 3;
+
+  // Ports
+  logic clk = 1'b0;
+  logic ctrl_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ctrl_rst_n = 1'b0;
+  logic in_valid = 1'b0;
+  logic in_ready;
+  logic [255:0] in_data = '0;
+  logic [5:0] in_count = '0;
+  logic [5:0] in_ctx = '0;
+  logic in_sop = 1'b0;
+  logic in_eop = 1'b0;
+  logic out_valid;
+  logic out_ready = 1'b0;
+  logic [255:0] out_data;
+  logic [5:0] out_count;
+  logic [5:0] out_ctx;
+  logic out_sop;
+  logic out_eop;
+  logic [7:0] out_flags;
+  logic axil_awvalid = 1'b0;
+  logic axil_awready;
+  logic [11:0] axil_awaddr = '0;
+  logic axil_wvalid = 1'b0;
+  logic axil_wready;
+  logic [31:0] axil_wdata = '0;
+  logic [3:0] axil_wstrb = '0;
+  logic axil_bvalid;
+  logic axil_bready = 1'b0;
+  logic [1:0] axil_bresp;
+  logic axil_arvalid = 1'b0;
+  logic axil_arready;
+  logic [11:0] axil_araddr = '0;
+  logic axil_rvalid;
+  logic axil_rready = 1'b0;
+  logic [31:0] axil_rdata;
+  logic [1:0] axil_rresp;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  urc_lane dut (
+    .clk(clk),
+    .ctrl_clk(ctrl_clk),
+    .rst_n(rst_n),
+    .ctrl_rst_n(ctrl_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .in_count(in_count),
+    .in_ctx(in_ctx),
+    .in_sop(in_sop),
+    .in_eop(in_eop),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_count(out_count),
+    .out_ctx(out_ctx),
+    .out_sop(out_sop),
+    .out_eop(out_eop),
+    .out_flags(out_flags),
+    .axil_awvalid(axil_awvalid),
+    .axil_awready(axil_awready),
+    .axil_awaddr(axil_awaddr),
+    .axil_wvalid(axil_wvalid),
+    .axil_wready(axil_wready),
+    .axil_wdata(axil_wdata),
+    .axil_wstrb(axil_wstrb),
+    .axil_bvalid(axil_bvalid),
+    .axil_bready(axil_bready),
+    .axil_bresp(axil_bresp),
+    .axil_arvalid(axil_arvalid),
+    .axil_arready(axil_arready),
+    .axil_araddr(axil_araddr),
+    .axil_rvalid(axil_rvalid),
+    .axil_rready(axil_rready),
+    .axil_rdata(axil_rdata),
+    .axil_rresp(axil_rresp)
+  );
+
+  // Clocks
+  // Both clocks come from one process, so ctrl_clk rises in the same time step as every second
+  // rising edge of clk and no flop of either domain sees the other clock's edge late.
+  real period_ns = 1.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      ctrl_clk = ~ctrl_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Verdict
+  int error_count = 0;
+  string first_error = "";
+  string test_name = "";
+  longint cycle = 0;
+  longint watchdog_cycles = 200000;
+
+  function automatic void finish_bench();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %s (%0d errors)", test_name, first_error, error_count);
+    end
+    $finish(0);
+  endfunction
+
+  function automatic void error(string message);
+    error_count++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (error_count == 1) begin
+      first_error = message;
+    end
+  endfunction
+
+  // Stop after a dozen errors, since later ones mostly follow from the first
+  always @(posedge clk) begin
+    if (error_count >= 12) begin
+      finish_bench();
+    end
+  end
+
+  function automatic string choose(bit condition, string if_true, string if_false);
+    if (condition) begin
+      return if_true;
+    end
+    return if_false;
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%s] cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  // Stimulus and expected beats
+  logic [287:0] stim_mem [STIM_DEPTH];
+  int stim_head = 0;
+  int stim_tail = 0;
+  logic [287:0] expect_mem [EXPECT_DEPTH];
+  int expect_head = 0;
+  int expect_tail = 0;
+  int expected_uri = 0;
+  int expected_beat = 0;
+  logic [287:0] case_words [CASE_DEPTH];
+  logic [31:0] case_registers [8];
+  logic [31:0] case_config [2];
+  logic [31:0] expected_counts [7];
+  logic [31:0] loaded_config = CONFIG_RESET;
+
+  function automatic logic [287:0] ingress_word(int gap, int ctx, bit sop, bit eop, int count,
+                                                logic [255:0] data);
+    return {gap[7:0], 2'b00, ctx[5:0], 6'b000000, sop, eop, 2'b00, count[5:0], data};
+  endfunction
+
+  function automatic logic [287:0] egress_word(int ctx, bit sop, bit eop, int count,
+                                               logic [7:0] flags, logic [255:0] data);
+    return {2'b00, ctx[5:0], 6'b000000, sop, eop, 2'b00, count[5:0], flags, data};
+  endfunction
+
+  function automatic logic [255:0] byte_mask(int count);
+    if (count >= 32) begin
+      return '1;
+    end
+    return (256'b1 << (8 * count)) - 256'b1;
+  endfunction
+
+  function automatic logic [255:0] text_bytes(string text, int start, int count);
+    logic [255:0] data;
+    data = '0;
+    for (int i = 0; i < count; i++) begin
+      data[8 * i +: 8] = text[start + i];
+    end
+    return data;
+  endfunction
+
+  function automatic logic [255:0] noise_above(logic [255:0] data, int count);
+    logic [255:0] noise;
+    for (int i = 0; i < 8; i++) begin
+      noise[32 * i +: 32] = $urandom;
+    end
+    return (data & byte_mask(count)) | (noise & ~byte_mask(count));
+  endfunction
+
+  function automatic string pattern_text(int length, int offset);
+    string symbols;
+    string text;
+    symbols = "abcdefghijklmnopqrstuvwxyz0123456789";
+    text = "";
+    for (int i = 0; i < length; i++) begin
+      text = {text, string'(symbols[(offset + i) % 36])};
+    end
+    return text;
+  endfunction
+
+  function automatic string lower_text(string text);
+    string result;
+    byte value;
+    result = text;
+    for (int i = 0; i < text.len(); i++) begin
+      value = text[i];
+      if (value >= "A" && value <= "Z") begin
+        result[i] = value + 8'h20;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic void queue_beat(int gap, int ctx, bit sop, bit eop, int count, logic [255:0] data);
+    if (stim_tail >= STIM_DEPTH) begin
+      error("stimulus store full");
+      return;
+    end
+    stim_mem[stim_tail] = ingress_word(gap, ctx, sop, eop, count, data);
+    stim_tail++;
+  endfunction
+
+  function automatic void queue_text_beat(int gap, int ctx, bit sop, bit eop, string text);
+    queue_beat(gap, ctx, sop, eop, text.len(), noise_above(text_bytes(text, 0, text.len()), text.len()));
+  endfunction
+
+  // Split a URI into beats of beat_size bytes, the last one shorter
+  function automatic void queue_uri(int ctx, string raw, int beat_size, int gap);
+    int length;
+    int position;
+    int size;
+    length = raw.len();
+    position = 0;
+    do begin
+      size = length - position;
+      if (size > beat_size) begin
+        size = beat_size;
+      end
+      queue_beat(position == 0 ? gap : 0, ctx, position == 0, position + size >= length, size,
+                 noise_above(text_bytes(raw, position, size), size));
+      position += size;
+    end while (position < length);
+  endfunction
+
+  function automatic void expect_uri(int ctx, string normalized, logic [7:0] flags);
+    int length;
+    int beats;
+    int count;
+    length = normalized.len();
+    beats = length == 0 ? 1 : (length + 31) / 32;
+    for (int j = 0; j < beats; j++) begin
+      count = length - 32 * j;
+      if (count > 32) begin
+        count = 32;
+      end
+      if (expect_tail >= EXPECT_DEPTH) begin
+        error("expected store full");
+        return;
+      end
+      expect_mem[expect_tail] = egress_word(ctx, j == 0, j == beats - 1, count,
+                                            j == beats - 1 ? flags : 8'h00,
+                                            text_bytes(normalized, 32 * j, count));
+      expect_tail++;
+    end
+    expected_counts[URIS_IN]++;
+    expected_counts[URIS_OUT]++;
+    if (flags != 0) begin
+      expected_counts[ANOMALY_URIS]++;
+      expected_counts[STATUS] |= 32'h8;
+    end
+  endfunction
+
+  // Queue a beat without in_sop on a closed context, which the lane must drop
+  function automatic void queue_stray(int ctx);
+    int count;
+    count = $urandom_range(32);
+    queue_beat(0, ctx, 1'b0, 1'($urandom_range(1)), count, noise_above('0, 0));
+    expected_counts[BEATS_DROPPED]++;
+    expected_counts[STATUS] |= 32'h1;
+  endfunction
+
+  function automatic void clear_counts();
+    for (int i = 0; i < 7; i++) begin
+      expected_counts[i] = 0;
+    end
+  endfunction
+
+  function automatic int load_words(string path);
+    int words;
+    for (int i = 0; i < CASE_DEPTH; i++) begin
+      case_words[i] = '0;
+    end
+    $readmemh(path, case_words);
+    words = -1;
+    for (int i = 0; i < CASE_DEPTH; i++) begin
+      if (case_words[i] == TERMINATOR) begin
+        words = i;
+        break;
+      end
+    end
+    if (words <= 0) begin
+      error($sformatf("%s is missing, empty or has no end line", path));
+      finish_bench();
+    end
+    return words;
+  endfunction
+
+  // Load a case from tests/cases, its stimulus and expected beats repeated
+  task automatic load_case(string name, int repeats);
+    int beats_in;
+    int beats_out;
+    string prefix;
+    prefix = {"tests/cases/", name};
+    beats_in = load_words({prefix, ".in.hex"});
+    for (int r = 0; r < repeats; r++) begin
+      for (int i = 0; i < beats_in; i++) begin
+        if ((case_words[i][287:264] & 24'h00C0FC) != 0 || case_words[i][263:262] != 0) begin
+          error($sformatf("%s.in.hex line %0d has bits set outside its fields", name, i + 2));
+        end
+        stim_mem[stim_tail] = case_words[i];
+        stim_tail++;
+      end
+    end
+    beats_out = load_words({prefix, ".out.hex"});
+    for (int r = 0; r < repeats; r++) begin
+      for (int i = 0; i < beats_out; i++) begin
+        expect_mem[expect_tail] = case_words[i];
+        expect_tail++;
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      case_registers[i] = 32'hDEADBEEF;
+    end
+    $readmemh({prefix, ".cnt.hex"}, case_registers);
+    case_config[0] = 32'hDEADBEEF;
+    $readmemh({prefix, ".cfg.hex"}, case_config);
+    if (case_registers[6] == 32'hDEADBEEF || case_config[0] == 32'hDEADBEEF) begin
+      error($sformatf("%s.cnt.hex or %s.cfg.hex is missing or short", prefix, prefix));
+      finish_bench();
+    end
+    for (int i = 0; i < 6; i++) begin
+      expected_counts[i] += case_registers[i] * repeats;
+    end
+    expected_counts[STATUS] |= case_registers[6];
+    loaded_config = case_config[0];
+    note($sformatf("loaded %s x%0d: %0d beats in, %0d beats out, CONFIG 0x%0h", name, repeats,
+                   beats_in * repeats, beats_out * repeats, loaded_config));
+  endtask
+
+  // Ingress driver
+  // The beat is set up at the falling edge and held, with in_valid, until in_ready takes it.
+  bit drive_enable = 1'b0;
+  bit use_gaps = 1'b1;
+  bit have_beat = 1'b0;
+  bit in_taken = 1'b0;
+  int gap_left = 0;
+  logic [287:0] beat_word = '0;
+
+  always @(negedge clk) begin
+    scan_in = 8'($urandom);
+    if (in_taken) begin
+      have_beat = 1'b0;
+      in_taken = 1'b0;
+    end
+    if (!have_beat && drive_enable && stim_head < stim_tail) begin
+      beat_word = stim_mem[stim_head];
+      stim_head++;
+      have_beat = 1'b1;
+      gap_left = use_gaps ? int'(beat_word[287:280]) : 0;
+    end
+    if (have_beat && gap_left == 0) begin
+      in_valid = 1'b1;
+      in_data = beat_word[255:0];
+      in_count = beat_word[261:256];
+      in_ctx = beat_word[277:272];
+      in_sop = beat_word[265];
+      in_eop = beat_word[264];
+    end else begin
+      if (have_beat) begin
+        gap_left--;
+      end
+      in_valid = 1'b0;
+      in_data = noise_above('0, 0);
+      in_count = 6'($urandom);
+      in_ctx = 6'($urandom);
+      in_sop = 1'($urandom);
+      in_eop = 1'($urandom);
+    end
+  end
+
+  // Egress ready driver
+  int ready_mode = READY_LOW;
+  int ready_percent = 70;
+  int burst_left = 0;
+  int burst_kind = 0;
+  int low_stretches = 0;
+  int longest_low = 0;
+  int low_run = 0;
+
+  always @(negedge clk) begin
+    case (ready_mode)
+      READY_HIGH: out_ready = 1'b1;
+      READY_LOW: out_ready = 1'b0;
+      READY_RANDOM: out_ready = $urandom_range(99) < ready_percent;
+      default: begin
+        if (burst_left == 0) begin
+          burst_kind = $urandom_range(2);
+          case (burst_kind)
+            0: burst_left = $urandom_range(150, 30);
+            1: burst_left = $urandom_range(400, 100);
+            default: burst_left = $urandom_range(80, 10);
+          endcase
+          if (burst_kind == 1) begin
+            low_stretches++;
+          end
+        end
+        burst_left--;
+        case (burst_kind)
+          0: out_ready = 1'($urandom);
+          1: out_ready = 1'b0;
+          default: out_ready = 1'b1;
+        endcase
+      end
+    endcase
+    low_run = out_ready ? 0 : low_run + 1;
+    if (low_run > longest_low) begin
+      longest_low = low_run;
+    end
+  end
+
+  // Core domain monitor
+  bit core_judged = 1'b0;
+  bit core_reset_seen = 1'b0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_closed = 1'b0;
+  bit out_hold = 1'b0;
+  logic [277:0] out_held = '0;
+  logic [277:0] out_beat;
+  int uris_out = 0;
+  int beats_out = 0;
+  int beats_in = 0;
+  int first_open_edge = 0;
+  bit first_open_pending = 1'b0;
+  bit first_open_taken = 1'b0;
+  bit ctx_open [64];
+  longint last_in_eop_cycle = 0;
+  longint last_out_sop_cycle = 0;
+  longint last_out_cycle = 0;
+  longint last_progress_cycle = 0;
+  int out_bubbles = 0;
+  longint in_eop_cycles [$];
+  longint out_eop_cycles [$];
+
+  // Throughput measurement over egress end marks
+  bit measure_enable = 1'b0;
+  int measure_skip = 3;
+  int measured_uris = 0;
+  longint measure_last = 0;
+  int measure_last_ctx = -1;
+  int interval_new_max = 0;
+  int interval_same_max = 0;
+  int interval_new_count = 0;
+  int interval_same_count = 0;
+  longint measure_first = 0;
+
+  function automatic string describe_beat(logic [287:0] word);
+    return $sformatf("ctx %0d sop %0d eop %0d count %0d flags 0x%02h data %h", word[285:280], word[273],
+                     word[272], word[269:264], word[263:256], word[255:0] & byte_mask(word[269:264]));
+  endfunction
+
+  function automatic void check_egress_beat();
+    logic [287:0] expected;
+    logic [287:0] got;
+    logic [255:0] mask;
+    got = egress_word(out_ctx, out_sop, out_eop, out_count, out_flags, out_data);
+    if (expect_head >= expect_tail) begin
+      error($sformatf("unexpected egress beat after URI %0d: %s", uris_out, describe_beat(got)));
+      return;
+    end
+    expected = expect_mem[expect_head];
+    mask = byte_mask(expected[269:264]);
+    if (expected[287:256] != got[287:256] || ((expected[255:0] ^ got[255:0]) & mask) != 0) begin
+      error($sformatf("egress URI %0d beat %0d: expected %s, got %s", expected_uri, expected_beat,
+                      describe_beat(expected), describe_beat(got)));
+    end
+    expect_head++;
+    expected_beat++;
+    if (expected[272]) begin
+      expected_uri++;
+      expected_beat = 0;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      error($sformatf("watchdog: no verdict after %0d cycles, %0d of %0d expected beats out",
+                      watchdog_cycles, expect_head, expect_tail));
+      finish_bench();
+    end
+
+    // Track the core reset
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges >= 3) begin
+        core_judged = 1'b1;
+        core_reset_seen = 1'b1;
+      end
+    end else begin
+      core_high_edges++;
+      core_low_edges = 0;
+    end
+    core_closed = (!rst_n && core_low_edges >= 3) || (rst_n && core_reset_seen && core_high_edges <= 3);
+
+    // Check the ports closed
+    if (core_closed && (in_ready || out_valid)) begin
+      error($sformatf("core ports open during reset (rst_n %0d, edge %0d): in_ready %0d out_valid %0d",
+                      rst_n, rst_n ? core_high_edges : core_low_edges, in_ready, out_valid));
+    end
+    if (core_judged && scan_out != 8'h00) begin
+      error($sformatf("scan_out 0x%02h outside scan shift", scan_out));
+    end
+
+    // Check the egress protocol
+    out_beat = {out_ctx, out_sop, out_eop, out_count, out_flags, out_data};
+    if (core_judged && out_valid) begin
+      if (out_count > 32 || (out_count == 0 && !(out_sop && out_eop))) begin
+        error($sformatf("egress out_count %0d with sop %0d eop %0d", out_count, out_sop, out_eop));
+      end
+      if (!out_eop && out_flags != 8'h00) begin
+        error($sformatf("egress out_flags 0x%02h on a beat without out_eop", out_flags));
+      end
+    end
+    if (core_judged && out_hold && rst_n) begin
+      if (!out_valid) begin
+        error("out_valid fell before the beat was taken");
+      end else if (out_beat != out_held) begin
+        error($sformatf("egress beat changed while held: was %h, now %h", out_held, out_beat));
+      end
+    end
+    out_hold = core_judged && out_valid && !out_ready;
+    out_held = out_beat;
+
+    // Score egress transfers
+    if ((in_valid && in_ready) || (out_valid && out_ready)) begin
+      last_progress_cycle = cycle;
+    end
+    if (core_judged && out_valid && out_ready) begin
+      check_egress_beat();
+      beats_out++;
+      if (!out_sop && last_out_cycle != cycle - 1) begin
+        out_bubbles++;
+      end
+      if (out_sop) begin
+        last_out_sop_cycle = cycle;
+      end
+      last_out_cycle = cycle;
+      if (out_eop) begin
+        uris_out++;
+        out_eop_cycles.push_back(cycle);
+        if (measure_enable) begin
+          if (measured_uris >= measure_skip) begin
+            if (int'(out_ctx) == measure_last_ctx) begin
+              interval_same_count++;
+              if (cycle - measure_last > interval_same_max) begin
+                interval_same_max = int'(cycle - measure_last);
+              end
+            end else begin
+              interval_new_count++;
+              if (cycle - measure_last > interval_new_max) begin
+                interval_new_max = int'(cycle - measure_last);
+              end
+            end
+          end
+          if (measured_uris == measure_skip) begin
+            measure_first = cycle;
+          end
+          measure_last = cycle;
+          measure_last_ctx = int'(out_ctx);
+          measured_uris++;
+        end
+      end
+    end
+
+    // Track ingress transfers
+    if (rst_n && first_open_pending && in_ready) begin
+      first_open_pending = 1'b0;
+      first_open_edge = core_high_edges;
+      first_open_taken = in_valid;
+    end
+    if (core_judged && in_valid && in_ready) begin
+      in_taken = 1'b1;
+      beats_in++;
+      if (in_sop) begin
+        ctx_open[in_ctx] = !in_eop;
+      end else if (in_eop) begin
+        ctx_open[in_ctx] = 1'b0;
+      end
+      if (in_eop) begin
+        last_in_eop_cycle = cycle;
+        in_eop_cycles.push_back(cycle);
+      end
+    end
+  end
+
+  // Control domain monitor
+  bit ctrl_judged = 1'b0;
+  bit ctrl_reset_seen = 1'b0;
+  int ctrl_low_edges = 0;
+  int ctrl_high_edges = 0;
+  bit ctrl_closed = 1'b0;
+  bit b_hold = 1'b0;
+  bit r_hold = 1'b0;
+  logic [1:0] b_held = '0;
+  logic [33:0] r_held = '0;
+  int aw_taken = 0;
+  int w_taken = 0;
+  int b_taken = 0;
+  int ar_taken = 0;
+  int r_taken = 0;
+
+  always @(posedge ctrl_clk) begin
+    if (!ctrl_rst_n) begin
+      ctrl_low_edges++;
+      ctrl_high_edges = 0;
+      if (ctrl_low_edges >= 3) begin
+        ctrl_judged = 1'b1;
+        ctrl_reset_seen = 1'b1;
+      end
+    end else begin
+      ctrl_high_edges++;
+      ctrl_low_edges = 0;
+    end
+    ctrl_closed = (!ctrl_rst_n && ctrl_low_edges >= 3) ||
+                  (ctrl_rst_n && ctrl_reset_seen && ctrl_high_edges <= 3);
+
+    // Check the ports closed
+    if (ctrl_closed && (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid)) begin
+      error($sformatf("AXI ports open during reset (ctrl_rst_n %0d, edge %0d): aw %0d w %0d ar %0d b %0d r %0d",
+                      ctrl_rst_n, ctrl_rst_n ? ctrl_high_edges : ctrl_low_edges, axil_awready,
+                      axil_wready, axil_arready, axil_bvalid, axil_rvalid));
+    end
+    if (ctrl_closed) begin
+      aw_taken = 0;
+      w_taken = 0;
+      b_taken = 0;
+      ar_taken = 0;
+      r_taken = 0;
+    end
+
+    // Check the response channels hold
+    if (ctrl_judged && ctrl_rst_n) begin
+      if (b_hold && !(axil_bvalid && axil_bresp == b_held)) begin
+        error("AXI write response changed or fell before bready");
+      end
+      if (r_hold && !(axil_rvalid && {axil_rresp, axil_rdata} == r_held)) begin
+        error("AXI read response changed or fell before rready");
+      end
+    end
+    b_hold = ctrl_judged && axil_bvalid && !axil_bready;
+    b_held = axil_bresp;
+    r_hold = ctrl_judged && axil_rvalid && !axil_rready;
+    r_held = {axil_rresp, axil_rdata};
+
+    // Count transfers, so that no response comes without its request
+    if (ctrl_judged && !ctrl_closed) begin
+      if (axil_awvalid && axil_awready) begin
+        aw_taken++;
+      end
+      if (axil_wvalid && axil_wready) begin
+        w_taken++;
+      end
+      if (axil_bvalid && axil_bready) begin
+        if (b_taken >= aw_taken || b_taken >= w_taken) begin
+          error("AXI write response without a write");
+        end
+        b_taken++;
+      end
+      if (axil_arvalid && axil_arready) begin
+        ar_taken++;
+      end
+      if (axil_rvalid && axil_rready) begin
+        if (r_taken >= ar_taken) begin
+          error("AXI read response without a read");
+        end
+        r_taken++;
+      end
+    end
+  end
+
+  // Steps
+  // The main sequence acts a quarter period after a clk edge and the AXI tasks half a period
+  // after a ctrl_clk edge, so neither changes an input at an edge.
+  task automatic core_step();
+    @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) core_step();
+  endtask
+
+  task automatic ctrl_step();
+    @(posedge ctrl_clk);
+    @(negedge clk);
+  endtask
+
+  // AXI master
+  bit ctrl_abort = 1'b0;
+  int command_writes [2] = '{0, 0};
+
+  // One process serves each AXI direction, so that every access shares one copy of the handshake
+  logic [11:0] write_address = '0;
+  logic [31:0] write_data = '0;
+  logic [3:0] write_strobe = '0;
+  int write_address_delay = 0;
+  int write_data_delay = 0;
+  int write_response_delay = 0;
+  logic [1:0] write_response = '0;
+  bit write_done = 1'b0;
+  bit write_pending = 1'b0;
+  logic [11:0] read_address = '0;
+  int read_response_delay = 0;
+  logic [31:0] read_data = '0;
+  logic [1:0] read_response = '0;
+  bit read_done = 1'b0;
+  bit read_pending = 1'b0;
+
+  initial begin
+    int wait_cycles;
+    forever begin
+      wait (write_pending);
+      write_response = 2'b11;
+      write_done = 1'b0;
+      fork
+        begin
+          int address_wait;
+          repeat (write_address_delay) ctrl_step();
+          axil_awaddr = write_address;
+          axil_awvalid = 1'b1;
+          address_wait = 0;
+          forever begin
+            @(posedge ctrl_clk);
+            if (axil_awready || ctrl_abort) begin
+              break;
+            end
+            address_wait++;
+            if (address_wait > 200) begin
+              error($sformatf("AXI awready never came for address 0x%03h", write_address));
+              break;
+            end
+          end
+          @(negedge clk);
+          axil_awvalid = 1'b0;
+          axil_awaddr = 12'($urandom);
+        end
+        begin
+          int data_wait;
+          repeat (write_data_delay) ctrl_step();
+          axil_wdata = write_data;
+          axil_wstrb = write_strobe;
+          axil_wvalid = 1'b1;
+          data_wait = 0;
+          forever begin
+            @(posedge ctrl_clk);
+            if (axil_wready || ctrl_abort) begin
+              break;
+            end
+            data_wait++;
+            if (data_wait > 200) begin
+              error($sformatf("AXI wready never came for address 0x%03h", write_address));
+              break;
+            end
+          end
+          @(negedge clk);
+          axil_wvalid = 1'b0;
+          axil_wdata = $urandom;
+          axil_wstrb = 4'($urandom);
+        end
+      join
+      if (!ctrl_abort) begin
+        repeat (write_response_delay) ctrl_step();
+        axil_bready = 1'b1;
+        wait_cycles = 0;
+        forever begin
+          @(posedge ctrl_clk);
+          if (axil_bvalid || ctrl_abort) begin
+            break;
+          end
+          wait_cycles++;
+          if (wait_cycles > 200) begin
+            error($sformatf("AXI bvalid never came for address 0x%03h", write_address));
+            break;
+          end
+        end
+        write_response = axil_bresp;
+        write_done = axil_bvalid && !ctrl_abort;
+        @(negedge clk);
+        axil_bready = 1'b0;
+      end
+      write_pending = 1'b0;
+    end
+  end
+
+  initial begin
+    int wait_cycles;
+    forever begin
+      wait (read_pending);
+      read_data = 32'hDEADBEEF;
+      read_response = 2'b11;
+      read_done = 1'b0;
+      axil_araddr = read_address;
+      axil_arvalid = 1'b1;
+      wait_cycles = 0;
+      forever begin
+        @(posedge ctrl_clk);
+        if (axil_arready || ctrl_abort) begin
+          break;
+        end
+        wait_cycles++;
+        if (wait_cycles > 200) begin
+          error($sformatf("AXI arready never came for address 0x%03h", read_address));
+          break;
+        end
+      end
+      @(negedge clk);
+      axil_arvalid = 1'b0;
+      axil_araddr = 12'($urandom);
+      if (!ctrl_abort) begin
+        repeat (read_response_delay) ctrl_step();
+        axil_rready = 1'b1;
+        wait_cycles = 0;
+        forever begin
+          @(posedge ctrl_clk);
+          if (axil_rvalid || ctrl_abort) begin
+            break;
+          end
+          wait_cycles++;
+          if (wait_cycles > 200) begin
+            error($sformatf("AXI rvalid never came for address 0x%03h", read_address));
+            break;
+          end
+        end
+        read_data = axil_rdata;
+        read_response = axil_rresp;
+        read_done = axil_rvalid && !ctrl_abort;
+        @(negedge clk);
+        axil_rready = 1'b0;
+      end
+      read_pending = 1'b0;
+    end
+  end
+
+  function automatic void start_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                                      int address_delay, int data_delay, int response_delay);
+    if (address == ADDR_COMMAND && strobe[0]) begin
+      command_writes[0] += int'(data[0]);
+      command_writes[1] += int'(data[1]);
+    end
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_address_delay = address_delay;
+    write_data_delay = data_delay;
+    write_response_delay = response_delay;
+    write_pending = 1'b1;
+  endfunction
+
+  task automatic finish_write(output logic [1:0] response, output bit done);
+    wait (!write_pending);
+    response = write_response;
+    done = write_done;
+  endtask
+
+  task automatic axi_write_full(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                input int address_delay, input int data_delay, input int response_delay,
+                                output logic [1:0] response, output bit done);
+    start_write(address, data, strobe, address_delay, data_delay, response_delay);
+    finish_write(response, done);
+  endtask
+
+  function automatic void start_read(logic [11:0] address, int response_delay);
+    read_address = address;
+    read_response_delay = response_delay;
+    read_pending = 1'b1;
+  endfunction
+
+  task automatic finish_read(output logic [31:0] data, output logic [1:0] response, output bit done);
+    wait (!read_pending);
+    data = read_data;
+    response = read_response;
+    done = read_done;
+  endtask
+
+  task automatic axi_read_full(input logic [11:0] address, input int response_delay,
+                               output logic [31:0] data, output logic [1:0] response, output bit done);
+    start_read(address, response_delay);
+    finish_read(data, response, done);
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                                logic [1:0] expected_response);
+    logic [1:0] response;
+    bit done;
+    axi_write_full(address, data, strobe, 0, 0, 0, response, done);
+    if (!done || response !== expected_response) begin
+      error($sformatf("AXI write 0x%08h to 0x%03h: response %0d, expected %0d", data, address, response,
+                      expected_response));
+    end
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit done;
+    axi_read_full(address, 0, data, response, done);
+    if (!done || response !== OKAY) begin
+      error($sformatf("AXI read of 0x%03h: response %0d", address, response));
+    end
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string label);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) begin
+      error($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", label, address, data, expected));
+    end
+  endtask
+
+  task automatic check_counters(string label);
+    logic [31:0] data;
+    logic [11:0] address;
+    for (int i = 0; i < 7; i++) begin
+      address = i == STATUS ? ADDR_STATUS : ADDR_URIS_IN + 12'(4 * i);
+      read_register(address, data);
+      if (data !== expected_counts[i]) begin
+        error($sformatf("%s: %s reads %0d (0x%0h), expected %0d (0x%0h)", label, counter_name(i), data, data,
+                        expected_counts[i], expected_counts[i]));
+      end
+    end
+    note($sformatf("%s: counters %0d %0d %0d %0d %0d %0d, STATUS 0x%0h", label, expected_counts[0],
+                   expected_counts[1], expected_counts[2], expected_counts[3], expected_counts[4],
+                   expected_counts[5], expected_counts[6]));
+  endtask
+
+  function automatic string counter_name(int index);
+    case (index)
+      URIS_IN: return "URIS_IN";
+      URIS_OUT: return "URIS_OUT";
+      BEATS_DROPPED: return "BEATS_DROPPED";
+      URIS_ABANDONED: return "URIS_ABANDONED";
+      COUNT_ERRORS: return "COUNT_ERRORS";
+      ANOMALY_URIS: return "ANOMALY_URIS";
+      default: return "STATUS";
+    endcase
+  endfunction
+
+  // Traffic control
+  task automatic start_traffic();
+    drive_enable = 1'b1;
+  endtask
+
+  // Wait until every queued beat has gone in and every expected beat has come out
+  // The wait fails when no beat has moved at either port for stall_cycles, or after limit cycles.
+  task automatic wait_drain(int limit, string label, int quiet = 40);
+    int waited;
+    int stall_cycles;
+    string reason;
+    waited = 0;
+    stall_cycles = 2000;
+    last_progress_cycle = cycle;
+    reason = "";
+    while (stim_head < stim_tail || have_beat || expect_head < expect_tail) begin
+      core_step();
+      waited++;
+      if (cycle - last_progress_cycle > stall_cycles) begin
+        reason = $sformatf("no beat moved for %0d cycles", stall_cycles);
+      end else if (waited >= limit) begin
+        reason = $sformatf("not done after %0d cycles", limit);
+      end
+      if (reason != "") begin
+        break;
+      end
+    end
+    if (reason != "") begin
+      if (expect_head < expect_tail) begin
+        error($sformatf("%s: %s, %0d of %0d beats in, %0d of %0d expected beats out, next expected %s", label,
+                        reason, stim_head - (have_beat ? 1 : 0), stim_tail, expect_head, expect_tail,
+                        describe_beat(expect_mem[expect_head])));
+      end else begin
+        error($sformatf("%s: %s, %0d of %0d beats in", label, reason, stim_head - (have_beat ? 1 : 0),
+                        stim_tail));
+      end
+    end
+
+    // Give stray beats time to show
+    core_wait(quiet);
+  endtask
+
+  // Drop all traffic, used once the ports have closed in a core reset
+  task automatic flush_traffic();
+    drive_enable = 1'b0;
+    have_beat = 1'b0;
+    in_taken = 1'b0;
+    in_valid = 1'b0;
+    stim_head = 0;
+    stim_tail = 0;
+    expect_head = 0;
+    expect_tail = 0;
+    expected_uri = 0;
+    expected_beat = 0;
+    for (int i = 0; i < 64; i++) begin
+      ctx_open[i] = 1'b0;
+    end
+  endtask
+
+  // Queue URIs of letters and digits, some in upper case, interleaved on up to three contexts
+  function automatic void queue_plain_traffic(int uris, int streams);
+    string raw [3];
+    int ctx [3];
+    int position [3];
+    bit begun [3];
+    bit active [3];
+    int started;
+    int live;
+    int pick;
+    int size;
+    int length;
+    bit used [64];
+    started = 0;
+    live = 0;
+    for (int i = 0; i < 3; i++) begin
+      active[i] = 1'b0;
+    end
+    for (int i = 0; i < 64; i++) begin
+      used[i] = 1'b0;
+    end
+    while (started < uris || live > 0) begin
+      // Start a URI on a free context
+      if (started < uris && live < streams && (live == 0 || $urandom_range(3) == 0)) begin
+        for (int s = 0; s < 3; s++) begin
+          if (!active[s]) begin
+            pick = s;
+            break;
+          end
+        end
+        do begin
+          ctx[pick] = $urandom_range(63);
+        end while (used[ctx[pick]]);
+        used[ctx[pick]] = 1'b1;
+        length = $urandom_range(4) == 0 ? $urandom_range(300, 100) : $urandom_range(60);
+        raw[pick] = choose($urandom_range(5) == 0, "", "/");
+        for (int i = 0; i < length; i++) begin
+          raw[pick] = {raw[pick], string'(pattern_byte($urandom_range(61)))};
+        end
+        position[pick] = 0;
+        begun[pick] = 1'b0;
+        active[pick] = 1'b1;
+        live++;
+        started++;
+        continue;
+      end
+
+      // Send the next beat of a random live URI
+      do begin
+        pick = $urandom_range(2);
+      end while (!active[pick]);
+      size = $urandom_range(4) == 0 ? $urandom_range(32) : 32;
+      if (size > raw[pick].len() - position[pick]) begin
+        size = raw[pick].len() - position[pick];
+      end
+      queue_beat($urandom_range(5) == 0 ? $urandom_range(3) : 0, ctx[pick], !begun[pick],
+                 position[pick] + size >= raw[pick].len(), size,
+                 noise_above(text_bytes(raw[pick], position[pick], size), size));
+      begun[pick] = 1'b1;
+      position[pick] += size;
+      if (position[pick] >= raw[pick].len()) begin
+        expect_uri(ctx[pick], lower_text(raw[pick]), 8'h00);
+        active[pick] = 1'b0;
+        used[ctx[pick]] = 1'b0;
+        live--;
+      end
+    end
+  endfunction
+
+  function automatic byte pattern_byte(int index);
+    string symbols;
+    symbols = "abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789";
+    return symbols[index];
+  endfunction
+
+  // Bring the lane out of reset with both resets, then check the identity register
+  task automatic start_bench();
+    rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    clear_counts();
+    core_wait(10);
+    rst_n = 1'b1;
+    ctrl_rst_n = 1'b1;
+    core_wait(8);
+    expect_register(ADDR_ID, ID_VALUE, "identity after reset");
+    expect_register(ADDR_CONFIG, CONFIG_RESET, "CONFIG after reset");
+  endtask
+
+  // Run a loaded case to its end and check the counters
+  task automatic run_case(string name, int repeats, int limit);
+    load_case(name, repeats);
+    write_register(ADDR_CONFIG, loaded_config, 4'hF, OKAY);
+    start_traffic();
+    wait_drain(limit, name);
+    note($sformatf("%s: %0d beats in, %0d beats out, %0d URIs out", name, beats_in, beats_out, uris_out));
+    check_counters(name);
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    int cycles_start;
+    int worst;
+    watchdog_cycles = 20000;
+    start_bench();
+    ready_mode = READY_HIGH;
+    use_gaps = 1'b0;
+    measure_enable = 1'b1;
+    cycles_start = int'(cycle);
+    run_case("workload", 6, 12000);
+    worst = interval_new_max > interval_same_max ? interval_new_max : interval_same_max;
+    note($sformatf("new contexts: %0d intervals, longest %0d cycles", interval_new_count, interval_new_max));
+    note($sformatf("same context: %0d intervals, longest %0d cycles", interval_same_count, interval_same_max));
+    note($sformatf("%0d URIs in %0d cycles after the first %0d, %0d cycles in all", measured_uris - measure_skip - 1,
+                   int'(measure_last - measure_first), measure_skip, int'(cycle) - cycles_start));
+    if (interval_new_count == 0 || interval_same_count == 0) begin
+      error("workload measured no interval on new contexts or on the same context");
+    end
+    if (worst > 18) begin
+      note($sformatf("uri_cycles %0d is above the 18 cycles that the specification gives", worst));
+    end
+    $display("FIGURE uri_cycles %0d", worst);
+  endtask
+
+  task automatic run_random();
+    watchdog_cycles = 70000;
+    start_bench();
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    run_case("random", 1, 60000);
+  endtask
+
+  task automatic run_directed();
+    watchdog_cycles = 20000;
+    start_bench();
+    ready_mode = READY_HIGH;
+    run_case("directed", 1, 15000);
+  endtask
+
+  task automatic run_backpressure();
+    watchdog_cycles = 60000;
+    start_bench();
+    ready_mode = READY_BURSTY;
+    run_case("backpressure", 1, 50000);
+    note($sformatf("out_ready held low in %0d stretches, longest %0d cycles", low_stretches, longest_low));
+    if (longest_low < 100) begin
+      error("out_ready was never held low for 100 cycles");
+    end
+  endtask
+
+  task automatic run_overflow();
+    watchdog_cycles = 20000;
+    start_bench();
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    run_case("overflow", 1, 15000);
+  endtask
+
+  // Read a list of registers with arvalid held high between them
+  logic [11:0] burst_addresses [8];
+  logic [31:0] burst_expected [8];
+  logic [1:0] burst_responses [8];
+
+  int burst_count = 0;
+  bit burst_stall = 1'b0;
+  bit burst_pending = 1'b0;
+
+  initial begin
+    forever begin
+      wait (burst_pending);
+      fork
+        begin
+          for (int i = 0; i < burst_count; i++) begin
+            axil_araddr = burst_addresses[i];
+            axil_arvalid = 1'b1;
+            forever begin
+              @(posedge ctrl_clk);
+              if (axil_arready) begin
+                break;
+              end
+            end
+            @(negedge clk);
+          end
+          axil_arvalid = 1'b0;
+        end
+        begin
+          for (int i = 0; i < burst_count; i++) begin
+            axil_rready = !burst_stall || i % 2 == 0;
+            forever begin
+              @(posedge ctrl_clk);
+              if (axil_rvalid && axil_rready) begin
+                break;
+              end
+              if (axil_rvalid && !axil_rready) begin
+                @(negedge clk);
+                axil_rready = 1'b1;
+              end
+            end
+            if (axil_rresp !== burst_responses[i] || axil_rdata !== burst_expected[i]) begin
+              error($sformatf("back-to-back read %0d of 0x%03h: 0x%08h response %0d, expected 0x%08h response %0d",
+                              i, burst_addresses[i], axil_rdata, axil_rresp, burst_expected[i], burst_responses[i]));
+            end
+            @(negedge clk);
+          end
+          axil_rready = 1'b0;
+        end
+      join
+      burst_pending = 1'b0;
+    end
+  end
+
+  task automatic read_burst(int count, bit stall_ready);
+    burst_count = count;
+    burst_stall = stall_ready;
+    burst_pending = 1'b1;
+    wait (!burst_pending);
+  endtask
+
+  task automatic expect_rejected(logic [11:0] address, bit write, string label);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    if (write) begin
+      axi_write_full(address, 32'hFFFFFFFF, 4'hF, 0, 0, 0, response, done);
+    end else begin
+      axi_read_full(address, 0, data, response, done);
+    end
+    if (!done || response !== SLVERR || (!write && data !== 32'h0)) begin
+      error($sformatf("%s 0x%03h: response %0d data 0x%08h, expected SLVERR%s", label, address, response,
+                      write ? 32'h0 : data, choose(write, "", " and 0")));
+    end
+  endtask
+
+  task automatic clear_through_command(logic [31:0] bits);
+    write_register(ADDR_COMMAND, bits, 4'hF, OKAY);
+    core_wait(12);
+    if (bits[0]) begin
+      for (int i = 0; i < 6; i++) begin
+        expected_counts[i] = 0;
+      end
+    end
+    if (bits[1]) begin
+      expected_counts[STATUS] = 0;
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    bit done;
+    bit read_done;
+    watchdog_cycles = 30000;
+    start_bench();
+    ready_mode = READY_HIGH;
+    start_traffic();
+
+    // Read the reset values
+    note("reset values");
+    expect_register(ADDR_COMMAND, 32'h0, "COMMAND reads 0");
+    check_counters("after reset");
+
+    // Write CONFIG through its byte strobes
+    note("CONFIG writes with wstrb");
+    write_register(ADDR_CONFIG, 32'hFFFFFF5A, 4'hF, OKAY);
+    expect_register(ADDR_CONFIG, 32'h5A, "CONFIG after a full write");
+    write_register(ADDR_CONFIG, 32'h000000A7, 4'h0, OKAY);
+    expect_register(ADDR_CONFIG, 32'h5A, "CONFIG after a write without strobes");
+    write_register(ADDR_CONFIG, 32'h123456A7, 4'hE, OKAY);
+    expect_register(ADDR_CONFIG, 32'h5A, "CONFIG after a write of bytes 1 to 3");
+    write_register(ADDR_CONFIG, 32'hFFFFFFC3, 4'h1, OKAY);
+    expect_register(ADDR_CONFIG, 32'hC3, "CONFIG after a write of byte 0");
+
+    // Send write address and data in either order
+    note("AW before W, W before AW, late bready and rready");
+    axi_write_full(ADDR_CONFIG, 32'h11, 4'hF, 0, 3, 2, response, done);
+    if (!done || response !== OKAY) begin
+      error($sformatf("write with AW before W: response %0d", response));
+    end
+    expect_register(ADDR_CONFIG, 32'h11, "CONFIG after AW before W");
+    axi_write_full(ADDR_CONFIG, 32'h22, 4'hF, 4, 0, 0, response, done);
+    if (!done || response !== OKAY) begin
+      error($sformatf("write with W before AW: response %0d", response));
+    end
+    expect_register(ADDR_CONFIG, 32'h22, "CONFIG after W before AW");
+    axi_write_full(ADDR_CONFIG, 32'h33, 4'hF, 1, 1, 5, response, done);
+    axi_read_full(ADDR_CONFIG, 4, data, response, done);
+    if (!done || response !== OKAY || data !== 32'h33) begin
+      error($sformatf("read with late rready: 0x%08h response %0d", data, response));
+    end
+
+    // Read back to back
+    note("back-to-back reads");
+    burst_addresses = '{ADDR_ID, ADDR_CONFIG, ADDR_STATUS, 12'h028, ADDR_ID, ADDR_COMMAND, ADDR_CONFIG, ADDR_ID};
+    burst_expected = '{ID_VALUE, 32'h33, 32'h0, 32'h0, ID_VALUE, 32'h0, 32'h33, ID_VALUE};
+    burst_responses = '{OKAY, OKAY, OKAY, SLVERR, OKAY, OKAY, OKAY, OKAY};
+    read_burst(8, 1'b0);
+    read_burst(8, 1'b1);
+
+    // Read and write at the same edge
+    note("read and write together");
+    start_write(ADDR_CONFIG, 32'h44, 4'hF, 0, 0, 0);
+    start_read(ADDR_ID, 0);
+    finish_read(data, read_response, read_done);
+    finish_write(response, done);
+    if (!done || response !== OKAY || !read_done || read_response !== OKAY || data !== ID_VALUE) begin
+      error($sformatf("read of ID with a write of CONFIG: write response %0d, read 0x%08h response %0d",
+                      response, data, read_response));
+    end
+    expect_register(ADDR_CONFIG, 32'h44, "CONFIG after a write beside a read");
+
+    // Reject unlisted addresses and writes to read-only registers
+    note("SLVERR");
+    expect_rejected(12'h028, 1'b0, "read of unlisted");
+    expect_rejected(12'h100, 1'b0, "read of unlisted");
+    expect_rejected(12'hFFC, 1'b0, "read of unlisted");
+    expect_rejected(12'h006, 1'b0, "read of unlisted");
+    expect_rejected(12'h028, 1'b1, "write to unlisted");
+    expect_rejected(12'h404, 1'b1, "write to unlisted");
+    expect_rejected(12'h808, 1'b1, "write to unlisted");
+    expect_rejected(12'h005, 1'b1, "write to unlisted");
+    expect_rejected(ADDR_ID, 1'b1, "write to read-only");
+    expect_rejected(ADDR_STATUS, 1'b1, "write to read-only");
+    for (int i = 0; i < 6; i++) begin
+      expect_rejected(ADDR_URIS_IN + 12'(4 * i), 1'b1, "write to read-only");
+    end
+    expect_register(ADDR_ID, ID_VALUE, "ID after rejected writes");
+    expect_register(ADDR_CONFIG, 32'h44, "CONFIG after rejected writes");
+    check_counters("after rejected writes");
+
+    // Raise every counter once
+    note("one event of each kind");
+    write_register(ADDR_CONFIG, CONFIG_RESET, 4'hF, OKAY);
+    queue_uri(1, "/a", 32, 0);
+    expect_uri(1, "/a", 8'h00);
+    queue_stray(2);
+    queue_text_beat(0, 3, 1'b1, 1'b0, "/x");
+    queue_uri(3, "/y", 32, 0);
+    expected_counts[URIS_ABANDONED]++;
+    expected_counts[STATUS] |= 32'h2;
+    expect_uri(3, "/y", 8'h00);
+    queue_beat(0, 4, 1'b1, 1'b1, 40, noise_above(text_bytes({"/", pattern_text(31, 0)}, 0, 32), 32));
+    expected_counts[COUNT_ERRORS]++;
+    expected_counts[STATUS] |= 32'h4;
+    expect_uri(4, {"/", pattern_text(31, 0)}, 8'h00);
+    queue_uri(5, "/..", 32, 0);
+    expect_uri(5, "/", FLAG_TRAVERSAL);
+    wait_drain(2000, "one event of each kind");
+    check_counters("one event of each kind");
+
+    // Clear through COMMAND
+    note("COMMAND");
+    write_register(ADDR_COMMAND, 32'h3, 4'hE, OKAY);
+    core_wait(12);
+    check_counters("COMMAND written without byte 0");
+    clear_through_command(32'h1);
+    check_counters("after CLEAR_COUNTERS");
+    queue_uri(6, "/b", 32, 0);
+    expect_uri(6, "/b", 8'h00);
+    wait_drain(2000, "URI after CLEAR_COUNTERS");
+    check_counters("URI after CLEAR_COUNTERS");
+    clear_through_command(32'h2);
+    check_counters("after CLEAR_STATUS");
+    clear_through_command(32'h0);
+    check_counters("after a COMMAND of 0");
+    clear_through_command(32'h3);
+    check_counters("after both clears");
+    queue_uri(7, "/c/..", 32, 0);
+    expect_uri(7, "/", 8'h00);
+    queue_uri(8, "/%2e%2e", 32, 0);
+    expect_uri(8, "/", FLAG_TRAVERSAL);
+    wait_drain(2000, "URIs after both clears");
+    check_counters("URIs after both clears");
+
+    // Count events one core cycle apart
+    note("events one core cycle apart");
+    queue_uri(10, "/p", 32, 0);
+    expect_uri(10, "/p", 8'h00);
+    queue_uri(11, "/q", 32, 0);
+    expect_uri(11, "/q", 8'h00);
+    in_eop_cycles.delete();
+    out_eop_cycles.delete();
+    wait_drain(2000, "two one-beat URIs");
+    if (in_eop_cycles.size() != 2 || in_eop_cycles[1] != in_eop_cycles[0] + 1) begin
+      error("the two one-beat URIs did not end on consecutive cycles at the ingress");
+    end
+    if (out_eop_cycles.size() == 2) begin
+      note($sformatf("egress end marks %0d cycles apart", int'(out_eop_cycles[1] - out_eop_cycles[0])));
+    end
+    check_counters("two one-beat URIs back to back");
+
+    // Line two one-beat URIs up at the egress
+    ready_mode = READY_LOW;
+    queue_uri(12, "/r", 32, 0);
+    expect_uri(12, "/r", 8'h00);
+    queue_uri(13, "/s", 32, 0);
+    expect_uri(13, "/s", 8'h00);
+    out_eop_cycles.delete();
+    core_wait(40);
+    ready_mode = READY_HIGH;
+    wait_drain(2000, "two waiting URIs");
+    if (out_eop_cycles.size() != 2 || out_eop_cycles[1] != out_eop_cycles[0] + 1) begin
+      note("the two waiting URIs did not leave on consecutive cycles");
+    end
+    check_counters("two URIs leaving back to back");
+
+    // Send two events of each other kind back to back
+    queue_stray(14);
+    queue_stray(15);
+    queue_beat(0, 16, 1'b1, 1'b1, 33, noise_above(text_bytes({"/", pattern_text(31, 3)}, 0, 32), 32));
+    queue_beat(0, 17, 1'b1, 1'b1, 63, noise_above(text_bytes({"/", pattern_text(31, 4)}, 0, 32), 32));
+    expected_counts[COUNT_ERRORS] += 2;
+    expected_counts[STATUS] |= 32'h4;
+    expect_uri(16, {"/", pattern_text(31, 3)}, 8'h00);
+    expect_uri(17, {"/", pattern_text(31, 4)}, 8'h00);
+    queue_text_beat(0, 18, 1'b1, 1'b0, "/u");
+    queue_text_beat(0, 18, 1'b1, 1'b0, "/v");
+    queue_text_beat(0, 18, 1'b1, 1'b1, "/w");
+    expected_counts[URIS_ABANDONED] += 2;
+    expected_counts[STATUS] |= 32'h2;
+    expect_uri(18, "/w", 8'h00);
+    queue_uri(19, "/%zz", 32, 0);
+    expect_uri(19, "/%zz", 8'h01);
+    queue_uri(20, "/a%2541", 32, 0);
+    expect_uri(20, "/aa", 8'h02);
+    wait_drain(2000, "pairs of events");
+    check_counters("pairs of events one cycle apart");
+
+    // Change the substitute byte
+    note("substitute byte");
+    clear_through_command(32'h3);
+    load_case("subst", 1);
+    write_register(ADDR_CONFIG, loaded_config, 4'hF, OKAY);
+    wait_drain(2000, "subst");
+    check_counters("subst");
+    write_register(ADDR_CONFIG, 32'h7E, 4'h1, OKAY);
+    queue_uri(21, "/%u4e2d", 32, 0);
+    expect_uri(21, "/~", FLAG_UNICODE);
+    queue_uri(22, "/\xe0\x9f\xbf", 32, 0);
+    expect_uri(22, "/~", FLAG_OVERLONG);
+    queue_uri(23, "/%u0041", 32, 0);
+    expect_uri(23, "/a", 8'h00);
+    wait_drain(2000, "SUBST 0x7E");
+    write_register(ADDR_CONFIG, 32'h41, 4'hF, OKAY);
+    queue_uri(24, "/%U4E2Dx", 32, 0);
+    expect_uri(24, "/ax", FLAG_UNICODE);
+    wait_drain(2000, "SUBST 0x41");
+    write_register(ADDR_CONFIG, CONFIG_RESET, 4'hF, OKAY);
+    queue_uri(25, "/%u4e2d", 32, 0);
+    expect_uri(25, "/?", FLAG_UNICODE);
+    wait_drain(2000, "SUBST 0x3F");
+    check_counters("after the SUBST URIs");
+  endtask
+
+  // Reset helpers
+  // A reset changes a quarter period after a clk edge. The ports must be closed from the third
+  // edge after the fall, so the traffic is replaced only then.
+  longint core_reset_start = 0;
+  longint ctrl_reset_start = 0;
+  int open_contexts [$];
+  int read_across_edge = 0;
+
+  task automatic core_reset_begin();
+    rst_n = 1'b0;
+    core_reset_start = cycle;
+    core_wait(3);
+    open_contexts.delete();
+    for (int i = 0; i < 64; i++) begin
+      if (ctx_open[i]) begin
+        open_contexts.push_back(i);
+      end
+    end
+    flush_traffic();
+    clear_counts();
+  endtask
+
+  // Probe every context that was open at the reset, which must now be closed: a beat without
+  // in_sop is dropped, and a new URI abandons nothing
+  function automatic void queue_probes();
+    foreach (open_contexts[i]) begin
+      queue_stray(open_contexts[i]);
+    end
+    if (open_contexts.size() == 0) begin
+      queue_stray($urandom_range(63));
+    end
+    foreach (open_contexts[i]) begin
+      queue_uri(open_contexts[i], "/z", 32, 0);
+      expect_uri(open_contexts[i], "/z", 8'h00);
+    end
+  endfunction
+
+  task automatic wait_until_cycle(longint target);
+    while (cycle < target) begin
+      core_step();
+    end
+  endtask
+
+  task automatic core_release();
+    first_open_pending = 1'b1;
+    first_open_taken = 1'b0;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ctrl_reset_begin();
+    ctrl_rst_n = 1'b0;
+    ctrl_abort = 1'b1;
+    ctrl_reset_start = cycle;
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_arvalid = 1'b0;
+  endtask
+
+  // Release ctrl_rst_n, optionally with a read already waiting on the AXI port
+  task automatic ctrl_release(bit read_across, logic [11:0] address);
+    ctrl_abort = 1'b0;
+    if (read_across) begin
+      axil_araddr = address;
+      axil_arvalid = 1'b1;
+      axil_rready = 1'b1;
+    end
+    ctrl_rst_n = 1'b1;
+  endtask
+
+  task automatic finish_read_across(output logic [31:0] data, output logic [1:0] response);
+    int edges;
+    edges = 0;
+    data = 32'hDEADBEEF;
+    response = 2'b11;
+    forever begin
+      @(posedge ctrl_clk);
+      edges++;
+      if (axil_arready || edges > 40) begin
+        break;
+      end
+    end
+    read_across_edge = edges;
+    @(negedge clk);
+    axil_arvalid = 1'b0;
+    if (edges > 40) begin
+      error("the AXI read waiting across ctrl_rst_n was never taken");
+      return;
+    end
+    forever begin
+      @(posedge ctrl_clk);
+      edges++;
+      if (axil_rvalid || edges > 80) begin
+        break;
+      end
+    end
+    data = axil_rdata;
+    response = axil_rresp;
+    @(negedge clk);
+    axil_rready = 1'b0;
+    if (edges > 80) begin
+      error("no response to the AXI read waiting across ctrl_rst_n");
+    end
+  endtask
+
+  task automatic check_read_across(logic [31:0] expected, string label);
+    logic [31:0] data;
+    logic [1:0] response;
+    finish_read_across(data, response);
+    if (response !== OKAY || data !== expected) begin
+      error($sformatf("%s: read waiting across ctrl_rst_n gave 0x%08h response %0d, expected 0x%08h", label,
+                      data, response, expected));
+    end
+    note($sformatf("%s: read taken at ctrl_clk edge %0d after the release", label, read_across_edge));
+  endtask
+
+  // Check that the beat held across the release went in when in_ready first rose
+  task automatic check_first_open(bit beat_held, string label);
+    int waited;
+    waited = 0;
+    while (first_open_pending && waited < 24) begin
+      core_step();
+      waited++;
+    end
+    if (first_open_pending) begin
+      error($sformatf("%s: in_ready still 0 twenty cycles after rst_n rose", label));
+      first_open_pending = 1'b0;
+      return;
+    end
+    if (beat_held && !first_open_taken) begin
+      error($sformatf("%s: the beat waiting across rst_n was not taken when in_ready rose", label));
+    end
+    note($sformatf("%s: in_ready rose for clk edge %0d after rst_n rose%s", label, first_open_edge,
+                   choose(beat_held, ", with a beat taken there", "")));
+  endtask
+
+  // Make the count of each COMMAND bit written so far odd
+  task automatic make_commands_odd();
+    logic [31:0] bits;
+    bits = {30'b0, command_writes[1] % 2 == 0, command_writes[0] % 2 == 0};
+    if (bits != 0) begin
+      clear_through_command(bits);
+    end
+    note($sformatf("COMMAND bits written %0d and %0d times", command_writes[0], command_writes[1]));
+  endtask
+
+  // Release rst_n a given number of cycles after its assertion
+  task automatic core_reset_end(int cycles);
+    wait_until_cycle(core_reset_start + cycles);
+    core_release();
+  endtask
+
+  // Sweep a reset across the cycles of one AXI access
+  task automatic sweep_step(bit core, int kind, int offset);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] before_in;
+    logic [1:0] response;
+    bit done;
+    int ctx;
+    string label;
+    label = $sformatf("%s at cycle %0d of a %s", choose(core, "rst_n", "ctrl_rst_n"), offset,
+                      choose(kind == 0, "COMMAND write", choose(kind == 1, "CONFIG write", "counter read")));
+
+    // Put the counters at a known value
+    ctx = $urandom_range(63);
+    queue_uri(ctx, "/k", 32, 0);
+    expect_uri(ctx, "/k", 8'h00);
+    wait_drain(500, label, 4);
+    before_in = expected_counts[URIS_IN];
+    value = 32'($urandom_range(255, 64));
+    ctrl_step();
+    case (kind)
+      0: start_write(ADDR_COMMAND, 32'h1, 4'hF, 0, 0, 0);
+      1: start_write(ADDR_CONFIG, value, 4'hF, 0, 0, 0);
+      default: start_read(ADDR_URIS_IN, 0);
+    endcase
+    #(offset * period_ns);
+    if (core) begin
+      rst_n = 1'b0;
+      core_reset_start = cycle;
+    end else begin
+      ctrl_reset_begin();
+    end
+    if (kind == 2) begin
+      finish_read(data, response, done);
+    end else begin
+      finish_write(response, done);
+    end
+    if (core) begin
+      if (!done || response !== OKAY) begin
+        error($sformatf("%s: access did not complete, response %0d", label, response));
+      end
+      if (kind == 2 && data !== before_in && data !== 0) begin
+        error($sformatf("%s: URIS_IN read 0x%08h, expected %0d or 0", label, data, before_in));
+      end
+      core_wait(3);
+      flush_traffic();
+      clear_counts();
+      wait_until_cycle(core_reset_start + 4 + $urandom_range(4));
+      core_release();
+      check_first_open(1'b0, label);
+      if (kind == 1) begin
+        expect_register(ADDR_CONFIG, value, label);
+      end
+    end else begin
+      wait_until_cycle(ctrl_reset_start + 8 + 2 * $urandom_range(3));
+      ctrl_release(1'b1, ADDR_URIS_IN);
+      finish_read_across(data, response);
+      if (response !== OKAY || (data !== before_in && !(kind == 0 && data == 0))) begin
+        error($sformatf("%s: URIS_IN read 0x%08h response %0d after the reset, expected %0d%s", label, data,
+                        response, before_in, choose(kind == 0, " or 0", "")));
+      end
+      if (kind == 0 && data == 0) begin
+        for (int i = 0; i < 6; i++) begin
+          expected_counts[i] = 0;
+        end
+      end
+      if (kind == 1) begin
+        expect_register(ADDR_CONFIG, CONFIG_RESET, label);
+      end
+    end
+
+    // Count new traffic from the state left behind
+    core_wait(12);
+    for (int i = 0; i < 3; i++) begin
+      queue_uri(30 + i, "/n", 32, 0);
+      expect_uri(30 + i, "/n", 8'h00);
+    end
+    start_traffic();
+    wait_drain(500, label, 8);
+    check_counters(label);
+  endtask
+
+  task automatic run_resets();
+    int length;
+    int kind;
+    logic [31:0] data;
+    watchdog_cycles = 200000;
+    start_bench();
+
+    // Reset the core alone in mid-traffic, with a command written during the reset
+    note("rst_n alone in mid-traffic, COMMAND written during it");
+    load_case("random", 1);
+    write_register(ADDR_CONFIG, loaded_config, 4'hF, OKAY);
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    start_traffic();
+    core_wait($urandom_range(1200, 300));
+    if ($urandom_range(1) == 1) begin
+      ready_mode = READY_LOW;
+      core_wait(40);
+    end
+    length = $urandom_range(20, 12);
+    core_reset_begin();
+    note($sformatf("rst_n low for %0d cycles, %0d contexts open, %0d URIs out before it", length,
+                   open_contexts.size(), uris_out));
+    queue_probes();
+    load_case("random", 1);
+    ready_mode = READY_RANDOM;
+    start_traffic();
+    write_register(ADDR_COMMAND, 32'h3, 4'hF, OKAY);
+    expect_register(ADDR_CONFIG, loaded_config, "CONFIG during rst_n");
+    core_reset_end(length);
+    check_first_open(1'b1, "rst_n alone");
+    wait_drain(60000, "random after rst_n");
+    check_counters("random after rst_n, stray beats on the contexts open before it");
+
+    // Reset the control domain alone in mid-traffic, with each command bit written an odd number of times
+    note("ctrl_rst_n alone in mid-traffic");
+    write_register(ADDR_CONFIG, 32'hC0, 4'hF, OKAY);
+    make_commands_odd();
+    check_counters("after the odd command");
+    load_case("workload", 1);
+    ready_mode = READY_RANDOM;
+    start_traffic();
+    core_wait($urandom_range(500, 100));
+    ctrl_reset_begin();
+    wait_until_cycle(ctrl_reset_start + 2 * $urandom_range(10, 4));
+    ctrl_release(1'b1, ADDR_CONFIG);
+    check_read_across(CONFIG_RESET, "ctrl_rst_n alone");
+    wait_drain(8000, "workload across ctrl_rst_n");
+    check_counters("workload across ctrl_rst_n");
+
+    // Reset the core alone with an odd command count, and keep CONFIG
+    note("rst_n alone keeps CONFIG");
+    write_register(ADDR_CONFIG, 32'hC0, 4'hF, OKAY);
+    make_commands_odd();
+    queue_plain_traffic(20, 3);
+    start_traffic();
+    core_wait($urandom_range(200, 40));
+    core_reset_begin();
+    load_case("subst", 1);
+    start_traffic();
+    core_reset_end($urandom_range(12, 4));
+    check_first_open(1'b1, "rst_n alone, subst after it");
+    expect_register(ADDR_CONFIG, 32'hC0, "CONFIG after rst_n alone");
+    wait_drain(2000, "subst after rst_n");
+    check_counters("subst after rst_n with an odd command count");
+
+    // Reset both with URIs waiting
+    note("both resets together in mid-traffic");
+    write_register(ADDR_CONFIG, 32'hC0, 4'hF, OKAY);
+    load_case("workload", 1);
+    ready_mode = READY_RANDOM;
+    start_traffic();
+    core_wait($urandom_range(600, 200));
+    ready_mode = READY_LOW;
+    core_wait(40);
+    length = $urandom_range(16, 8);
+    ctrl_reset_begin();
+    core_reset_begin();
+    queue_probes();
+    load_case("workload", 1);
+    ready_mode = READY_RANDOM;
+    start_traffic();
+    wait_until_cycle(core_reset_start + length);
+    core_release();
+    ctrl_release(1'b1, ADDR_CONFIG);
+    check_read_across(CONFIG_RESET, "both resets");
+    check_first_open(1'b1, "both resets");
+    wait_drain(8000, "workload after both resets");
+    check_counters("workload after both resets");
+
+    // Sweep each reset over the cycles of an AXI access
+    note("resets in each cycle of an AXI access");
+    ready_mode = READY_HIGH;
+    start_traffic();
+    for (int offset = 0; offset < 10; offset++) begin
+      for (int k = 0; k < 3; k++) begin
+        sweep_step(1'b0, k, offset);
+      end
+    end
+    for (int offset = 0; offset < 10; offset++) begin
+      for (int k = 0; k < 3; k++) begin
+        sweep_step(1'b1, k, offset);
+      end
+    end
+
+    // Reset from random states
+    for (int round = 0; round < 3; round++) begin
+      kind = $urandom_range(2);
+      note($sformatf("random state %0d: %s", round, choose(kind == 0, "rst_n", choose(kind == 1, "ctrl_rst_n", "both"))));
+      write_register(ADDR_CONFIG, CONFIG_RESET, 4'hF, OKAY);
+
+      // Keep the traffic short where it has to run to its end
+      if (kind == 1) begin
+        queue_plain_traffic(40, 3);
+      end else begin
+        load_case("random", 1);
+      end
+      ready_mode = READY_RANDOM;
+      ready_percent = $urandom_range(90, 30);
+      start_traffic();
+      core_wait(kind == 1 ? $urandom_range(400, 20) : $urandom_range(1500, 20));
+      if (kind != 0) begin
+        ctrl_reset_begin();
+      end
+      if (kind != 1) begin
+        core_reset_begin();
+        queue_probes();
+        queue_plain_traffic(12, 3);
+        start_traffic();
+      end else begin
+        core_wait(3);
+      end
+      wait_until_cycle(cycle + $urandom_range(20, 6));
+      if (kind != 1) begin
+        core_release();
+      end
+      if (kind != 0) begin
+        ctrl_release(1'b1, ADDR_CONFIG);
+      end
+      if (kind != 0) begin
+        check_read_across(CONFIG_RESET, "random state");
+      end
+      if (kind != 1) begin
+        check_first_open(1'b1, "random state");
+      end
+      wait_drain(60000, "after a reset from a random state");
+      check_counters("after a reset from a random state");
+    end
+  endtask
+
+  // Reset at the minimum lengths
+  task automatic run_reset_lengths();
+    watchdog_cycles = 60000;
+    start_bench();
+    for (int phase = 0; phase < 2; phase++) begin
+      // Reset the core for exactly 4 cycles
+      note($sformatf("rst_n for 4 cycles, ctrl_clk %0d at the assertion", phase));
+      write_register(ADDR_CONFIG, 32'hC0, 4'hF, OKAY);
+      queue_plain_traffic(40, 3);
+      ready_mode = READY_RANDOM;
+      ready_percent = 40;
+      start_traffic();
+      core_wait($urandom_range(300, 100));
+      while (ctrl_clk != phase[0]) begin
+        core_step();
+      end
+      core_reset_begin();
+      core_reset_end(4);
+      check_first_open(1'b0, "rst_n at its minimum");
+      ready_mode = READY_RANDOM;
+      check_counters("counters after rst_n at its minimum");
+      expect_register(ADDR_CONFIG, 32'hC0, "CONFIG after rst_n at its minimum");
+      queue_probes();
+      queue_plain_traffic(10, 3);
+      start_traffic();
+      wait_drain(5000, "after rst_n at its minimum");
+      check_counters("after rst_n at its minimum");
+
+      // Reset the control domain for exactly 4 ctrl_clk cycles
+      note($sformatf("ctrl_rst_n for 4 ctrl_clk cycles, ctrl_clk %0d at the assertion", phase));
+      queue_plain_traffic(30, 3);
+      start_traffic();
+      core_wait($urandom_range(200, 60));
+      while (ctrl_clk != phase[0]) begin
+        core_step();
+      end
+      ctrl_reset_begin();
+      wait_until_cycle(ctrl_reset_start + 8);
+      ctrl_release(1'b1, ADDR_CONFIG);
+      check_read_across(CONFIG_RESET, "ctrl_rst_n at its minimum");
+      wait_drain(5000, "traffic across ctrl_rst_n at its minimum");
+      check_counters("traffic across ctrl_rst_n at its minimum");
+
+      // Reset both at their minimum lengths, with URIs waiting
+      note($sformatf("both resets at their minimum, ctrl_clk %0d at the assertion", phase));
+      write_register(ADDR_CONFIG, 32'hC0, 4'hF, OKAY);
+      queue_plain_traffic(40, 3);
+      ready_mode = READY_RANDOM;
+      start_traffic();
+      core_wait($urandom_range(300, 100));
+      ready_mode = READY_LOW;
+      core_wait(30);
+      while (ctrl_clk != phase[0]) begin
+        core_step();
+      end
+      ctrl_reset_begin();
+      core_reset_begin();
+      core_reset_end(4);
+      wait_until_cycle(ctrl_reset_start + 8);
+      ctrl_release(1'b1, ADDR_CONFIG);
+      check_read_across(CONFIG_RESET, "both at their minimum");
+      check_first_open(1'b0, "both at their minimum");
+      ready_mode = READY_HIGH;
+      core_wait(20);
+      check_counters("counters after both resets at their minimum");
+      queue_probes();
+      queue_plain_traffic(10, 3);
+      start_traffic();
+      wait_drain(5000, "after both resets at their minimum");
+      check_counters("after both resets at their minimum");
+    end
+  endtask
+
+  task automatic run_keepalive();
+    string first;
+    string second;
+    string third;
+    string raw;
+    int latency;
+    int reference;
+    int bubbles;
+    string empty_raw [10];
+    string empty_out [10];
+    logic [7:0] empty_flags [10];
+    watchdog_cycles = 40000;
+    start_bench();
+    ready_mode = READY_HIGH;
+    start_traffic();
+
+    // Reuse a context while its URI is still waiting
+    note("new URIs on a context whose URI is waiting");
+    ready_mode = READY_LOW;
+    first = {"/", pattern_text(511, 2)};
+    second = {"/", pattern_text(511, 7)};
+    third = {"/", pattern_text(255, 9)};
+    queue_uri(9, first, 32, 0);
+    expect_uri(9, first, 8'h00);
+    queue_uri(9, second, 32, 0);
+    expect_uri(9, second, 8'h00);
+    queue_uri(10, "/d", 32, 0);
+    expect_uri(10, "/d", 8'h00);
+    queue_uri(9, third, 32, 0);
+    expect_uri(9, third, 8'h00);
+    core_wait(300);
+    note($sformatf("%0d of %0d beats taken while out_ready was held low", beats_in, stim_tail));
+    if (beats_in == stim_tail) begin
+      note("the ingress never stalled for the waiting URI");
+    end
+    ready_mode = READY_HIGH;
+    wait_drain(3000, "context reuse");
+
+    // Send three URIs back to back on context 5
+    first = {"/", pattern_text(511, 1)};
+    second = {"/", pattern_text(31, 11)};
+    third = {"/", pattern_text(31, 21)};
+    for (int mode = 0; mode < 4; mode++) begin
+      note($sformatf("three URIs on context 5, out_ready %s",
+                     choose(mode == 0, "high", choose(mode == 1, "random", choose(mode == 2, "low, then high", "in bursts")))));
+      ready_mode = mode == 0 ? READY_HIGH : mode == 1 ? READY_RANDOM : mode == 2 ? READY_LOW : READY_BURSTY;
+      ready_percent = 50;
+      queue_uri(5, first, 32, 0);
+      expect_uri(5, first, 8'h00);
+      queue_uri(5, second, 32, 0);
+      expect_uri(5, second, 8'h00);
+      queue_uri(5, third, 32, 0);
+      expect_uri(5, third, 8'h00);
+      if (mode == 2) begin
+        core_wait(200);
+        ready_mode = READY_HIGH;
+      end
+      wait_drain(5000, "three URIs on context 5");
+    end
+
+    // Send URIs that normalize to nothing
+    note("empty URIs");
+    empty_raw = '{"", ".", "./", "..", "%2e", "./.", "./..", ".././.", "\xc0\xae", "a/.."};
+    empty_out = '{"", "", "", "", "", "", "", "", "", "a/"};
+    empty_flags = '{8'h00, 8'h00, 8'h00, FLAG_TRAVERSAL, 8'h00, 8'h00, FLAG_TRAVERSAL, FLAG_TRAVERSAL,
+                    FLAG_OVERLONG, FLAG_TRAVERSAL};
+    for (int round = 0; round < 2; round++) begin
+      ready_mode = round == 0 ? READY_HIGH : READY_RANDOM;
+      for (int i = 0; i < 10; i++) begin
+        queue_uri(40 + i, empty_raw[i], 32, 0);
+        expect_uri(40 + i, empty_out[i], empty_flags[i]);
+      end
+      queue_text_beat(0, 50, 1'b1, 1'b0, "");
+      queue_text_beat(0, 50, 1'b0, 1'b0, "");
+      queue_text_beat(0, 50, 1'b0, 1'b0, ".");
+      queue_text_beat(0, 50, 1'b0, 1'b1, "");
+      expect_uri(50, "", 8'h00);
+      queue_uri(51, ".", 32, 0);
+      expect_uri(51, "", 8'h00);
+      queue_uri(51, "/e", 32, 0);
+      expect_uri(51, "/e", 8'h00);
+      wait_drain(3000, "empty URIs");
+    end
+    check_counters("after the keep-alive and empty URIs");
+
+    // Measure the read-out latency into an idle lane
+    note("read-out latency into an idle lane");
+    ready_mode = READY_HIGH;
+    reference = -1;
+    for (int beats = 1; beats <= 16; beats++) begin
+      for (int k = 0; k < 3; k++) begin
+        raw = {"/", pattern_text(32 * beats - 1, beats + k)};
+        bubbles = out_bubbles;
+        queue_uri((beats * 7 + k * 21) % 64, raw, 32, 0);
+        expect_uri((beats * 7 + k * 21) % 64, raw, 8'h00);
+        wait_drain(2000, "read-out latency", 12);
+        latency = int'(last_out_sop_cycle - last_in_eop_cycle);
+        note($sformatf("latency %2d beats, context %2d: %0d cycles from the ingress end mark to the first beat",
+                       beats, (beats * 7 + k * 21) % 64, latency));
+        if (out_bubbles != bubbles) begin
+          error($sformatf("the %0d beats of a URI on context %0d did not leave on consecutive cycles", beats,
+                          (beats * 7 + k * 21) % 64));
+        end
+        if (reference < 0) begin
+          reference = latency;
+        end else if (latency != reference) begin
+          error($sformatf("read-out latency %0d cycles for %0d beats on context %0d, %0d cycles for one beat",
+                          latency, beats, (beats * 7 + k * 21) % 64, reference));
+        end
+      end
+    end
+    check_counters("after the latency URIs");
+  endtask
+
+  // Test selection
+  // Each run is a process of its own, which keeps the generated code of each one small.
+  int selected = -1;
+
+  initial begin
+    for (int i = 0; i < 64; i++) begin
+      ctx_open[i] = 1'b0;
+    end
+    clear_counts();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("[%s] starting, clk period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload": selected = 0;
+      "random": selected = 1;
+      "directed": selected = 2;
+      "backpressure": selected = 3;
+      "overflow": selected = 4;
+      "registers": selected = 5;
+      "resets": selected = 6;
+      "reset_lengths": selected = 7;
+      "keepalive": selected = 8;
+      default: begin
+        error($sformatf("unknown test %s", test_name));
+        finish_bench();
+      end
+    endcase
+  end
+
+  initial begin
+    wait (selected == 0);
+    run_workload();
+    finish_bench();
+  end
+
+  initial begin
+    wait (selected == 1);
+    run_random();
+    finish_bench();
+  end
+
+  initial begin
+    wait (selected == 2);
+    run_directed();
+    finish_bench();
+  end
+
+  initial begin
+    wait (selected == 3);
+    run_backpressure();
+    finish_bench();
+  end
+
+  initial begin
+    wait (selected == 4);
+    run_overflow();
+    finish_bench();
+  end
+
+  initial begin
+    wait (selected == 5);
+    run_registers();
+    finish_bench();
+  end
+
+  initial begin
+    wait (selected == 6);
+    run_resets();
+    finish_bench();
+  end
+
+  initial begin
+    wait (selected == 7);
+    run_reset_lengths();
+    finish_bench();
+  end
+
+  initial begin
+    wait (selected == 8);
+    run_keepalive();
+    finish_bench();
+  end
+
+endmodule
