@@ -374,6 +374,11 @@ def directed_case():
         for cuts in every_cut(raw):
             send(raw, cuts)
 
+    # Send forms one byte a beat, so held bytes cross several beats
+    for raw in (b"/a%u0041b/", b"/b%U4E2Dc/", b"/c%2541d/", b"/d%%e/", b"/e%4/", b"/f%u00/",
+                b"/g%c0%ae/", b"/h\xe0\x80\xae/", b"/i%uzz/", b"/j%25u/"):
+        send(raw, list(range(1, len(raw))))
+
     # Fold case and turn backslashes
     send(b"/ABCDEFGHIJKLMNOPQRSTUVWXYZ/MiXeD\\Back\\\\Slash/@[`{")
 

@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup figures are at SS with 5% OCV and
+30 ps of uncertainty in the ``func`` mode, hold figures at FF. Every figure rests on the
+typical-only SRAM views for the macros' pins, so it is an estimate there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - place-1
+     - 99d50dd
+     - placement, ideal clocks
+     - -388.3
+     - -43,251
+     - not run
+     - not run
+     - not run
+     - 7,800 (48.5% with macros)
+     - :doc:`place-1`
