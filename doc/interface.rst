@@ -346,10 +346,10 @@ Throughput and latency
 One ingress beat is taken per cycle while the lane is not stalled. A beat whose bytes end more
 than ``EVENTS_PER_CYCLE`` segments (4 in this build), or that grows beyond 32 bytes through bytes
 held from the beat before, or in which a ``..`` segment, or a ``.`` segment begun in an earlier beat, ends after a byte
-written from the same beat,
+written from the same beat, or that brings the segment depth near 2 or 24,
 takes further cycles in the segment stage and stalls the ingress. A beat of a context other than
-the active one costs up to 8 cycles when the active URI is still open, because the lane parks one
-flow and loads the other. A rewind to the inside of a word that has left the lane's registers
+the active one, while the active URI is still open, waits until the lane has drained its pipeline,
+parked one flow and loaded the other. A rewind to the inside of a word that has left the lane's registers
 costs up to 3 cycles.
 
 Back-to-back 256-byte URIs, each of 8 full beats with at most ``EVENTS_PER_CYCLE`` segment ends

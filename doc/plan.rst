@@ -71,7 +71,8 @@ Pipeline
 --------
 
 One beat enters per cycle. Every stage has a valid/ready handshake and holds its beat until the
-next stage takes it.
+next stage takes it. Some stages hold more than one register where a single cycle was too short,
+and only the carries between beats of one flow must close in one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +85,8 @@ next stage takes it.
      - port registers, two-entry skid, open vector, drop and abandon decisions, flow switch
    * - D1
      - ``urc_decode_escape``
-     - percent decoding with the escape carry
+     - classification of the raw bytes and of the ``%`` forms that start in the beat (one
+       register), then percent decoding with the escape carry (a second register)
    * - D2
      - ``urc_decode_utf8``
      - overlong UTF-8 with its carry, case fold, backslash, ``NUL``
@@ -96,7 +98,7 @@ next stage takes it.
      - segment stack, write pointer, pop-and-rewind loop
    * - P
      - ``urc_pack``
-     - prefix sums of the kept bytes and the compaction crossbar
+     - prefix sums of the kept bytes (one register), then the compaction crossbar (a second)
    * - W
      - ``urc_rotate``
      - 512-byte limit, rotation to the write pointer, tail word merge, bank request register
@@ -129,14 +131,23 @@ Segment events
 The segment stage splits a beat into sub-beats, one a cycle. A sub-beat starts with an optional
 rewind and then carries kept bytes with their pushes. It holds at most ``EVENTS_PER_CYCLE``
 segment ends and at most 32 kept bytes, and a rewind can only come before its first kept byte.
-The stage resolves the segment ends of a cycle in a chain of ``EVENTS_PER_CYCLE`` small steps,
-each of which updates the depth, the literal mode and the kind of the open segment (empty,
-``.``, ``..`` or other). The dots of a ``.`` or ``..`` segment that ends inside the beat are
-dropped. A segment still open at the end of the beat is written as it stands, and if it turns
-out to be a dot segment, a rewind in a later beat removes it.
+The dots of a ``.`` or ``..`` segment that ends inside the beat are dropped. A segment still open
+at the end of the beat is written as it stands, and if it turns out to be a dot segment, a
+rewind in a later beat removes it. Such trailing dots are marked, so that the write stage leaves
+them out of ``LENGTH``.
+
+The stage has six registers. The first holds the beat with its per-slot facts (slash, dot, which
+boundary each slot belongs to). The second gathers the boundaries in order, with the kind of
+each segment, the carried kind of the open segment joined into the first. The third holds, for
+each list position, how many boundaries the next sub-beat takes and the change of depth, worked
+out on the assumption that the depth stays clear of its limits, together with a check for every
+depth from 1 to 24 of whether the whole beat does so. The iterator moves a one-hot pointer by
+the step read from these tables, so its cycle is a few gates long. A beat that comes near depth 2
+or 24 falls back to one boundary a cycle under the exact rules, so only its cycle count changes.
+The last two registers resolve the keep bits and count the kept bytes and push offsets.
 
 ``EVENTS_PER_CYCLE`` is the sizing parameter, with an accepted range of 2 to 6. It sets the
-length of that chain and the number of stack write ports. It is 4 in this build.
+width of the tables and the number of stack write ports.
 
 Pop and rewind
 ~~~~~~~~~~~~~~

@@ -48,8 +48,13 @@ module urc_segment
   localparam int END_POSITION = SLOTS;
   localparam int ORDINAL_BITS = 6;
   localparam int LEVELS = $clog2(POSITIONS);
+  localparam int WINDOW = 1 << (LEVELS - 1);
   localparam int RAW_FIRST_SLOT = UTF8_SLOTS + ESCAPE_SLOTS;
   localparam int MAX_DEPTH = STACK_DEPTH;
+  localparam int ENTRIES = POSITIONS;
+  localparam int POINTERS = ENTRIES + 1;
+  localparam int PADDED = POINTERS + EVENTS + 1;
+  localparam int DELTA_BITS = 4;
 
   localparam logic [1:0] KIND_EMPTY = 2'd0;
   localparam logic [1:0] KIND_DOT = 2'd1;
@@ -70,20 +75,32 @@ module urc_segment
     return KIND_OTHER;
   endfunction
 
+  // Count the ones of a position vector with an adder tree
+  function automatic logic [5:0] count_positions(input logic [POSITIONS-1:0] bits);
+    logic [63:0][5:0] sum;
+    for (int k = 0; k < 64; k++) begin
+      sum[k] = (k < POSITIONS) ? 6'(bits[k % POSITIONS]) : 6'd0;
+    end
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int k = 0; k < width; k++) begin
+        sum[k] = sum[2*k] + sum[2*k+1];
+      end
+    end
+    return sum[0];
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Slot facts of the incoming beat
 
   logic [POSITIONS-1:0] in_boundary;
   logic [SLOTS-1:0][1:0] in_byte_kind;
-  logic [LEVELS:0][POSITIONS-1:0][ORDINAL_BITS-1:0] boundary_scan;
-  logic [LEVELS:0][POSITIONS-1:0] reset_scan;
-  logic [LEVELS:0][POSITIONS-1:0][1:0] kind_scan;
-  logic [POSITIONS-1:0][ORDINAL_BITS-1:0] in_ordinal;
+  logic [POSITIONS-1:0][ORDINAL_BITS-1:0] in_near_count;
+  logic [POSITIONS-1:0][ORDINAL_BITS-1:0] in_far_count;
   logic [POSITIONS-1:0][1:0] in_end_kind;
+  logic [POSITIONS-1:0] in_dotdot;
+  logic [POSITIONS-1:0] in_other;
   logic [5:0] in_byte_count;
   logic in_has_cap;
-  logic in_late_dotdot;
-  logic in_simple;
 
   // Mark the boundaries and classify the bytes
   always_comb begin
@@ -101,71 +118,79 @@ module urc_segment
   end
 
   // Count boundaries and join segment pieces with a parallel prefix
-  always_comb begin
-    for (int s = 0; s < POSITIONS; s++) begin
-      if (s < SLOTS) begin
-        boundary_scan[0][s] = ORDINAL_BITS'(in_boundary[s]);
-        reset_scan[0][s] = in_boundary[s];
-        kind_scan[0][s] = in_byte_kind[s];
-      end else begin
-        boundary_scan[0][s] = '0;
-        reset_scan[0][s] = 1'b0;
-        kind_scan[0][s] = KIND_EMPTY;
-      end
-    end
-  end
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_scan
+    logic [POSITIONS-1:0][1:0] kind;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [POSITIONS-1:0][ORDINAL_BITS-1:0] count;
+    logic [POSITIONS-1:0] closed;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-  for (genvar level = 1; level <= LEVELS; level++) begin : g_scan
-    always_comb begin
-      for (int s = 0; s < POSITIONS; s++) begin
-        if (s >= (1 << (level - 1))) begin
-          boundary_scan[level][s] = boundary_scan[level-1][s] + boundary_scan[level-1][s-(1<<(level-1))];
-          reset_scan[level][s] = reset_scan[level-1][s] || reset_scan[level-1][s-(1<<(level-1))];
-          if (reset_scan[level-1][s]) begin
-            kind_scan[level][s] = kind_scan[level-1][s];
+    if (level == 0) begin : g_leaf
+      always_comb begin
+        for (int s = 0; s < POSITIONS; s++) begin
+          count[s] = (s < SLOTS) ? ORDINAL_BITS'(in_boundary[s]) : '0;
+          closed[s] = (s < SLOTS) && in_boundary[s];
+          kind[s] = (s < SLOTS) ? in_byte_kind[s % SLOTS] : KIND_EMPTY;
+        end
+      end
+    end else begin : g_node
+      localparam int SPAN = 1 << (level - 1);
+      localparam logic [ORDINAL_BITS-1:0] MASK = ORDINAL_BITS'((1 << level) - 1);
+
+      always_comb begin
+        for (int s = 0; s < POSITIONS; s++) begin
+          if (s >= SPAN) begin
+            count[s] = (g_scan[level-1].count[s] & MASK) + (g_scan[level-1].count[s-SPAN] & MASK);
+            closed[s] = g_scan[level-1].closed[s] || g_scan[level-1].closed[s-SPAN];
+            if (g_scan[level-1].closed[s]) begin
+              kind[s] = g_scan[level-1].kind[s];
+            end else begin
+              kind[s] = join_kind(g_scan[level-1].kind[s-SPAN], g_scan[level-1].kind[s]);
+            end
           end else begin
-            kind_scan[level][s] = join_kind(kind_scan[level-1][s-(1<<(level-1))], kind_scan[level-1][s]);
+            count[s] = g_scan[level-1].count[s];
+            closed[s] = g_scan[level-1].closed[s];
+            kind[s] = g_scan[level-1].kind[s];
           end
-        end else begin
-          boundary_scan[level][s] = boundary_scan[level-1][s];
-          reset_scan[level][s] = reset_scan[level-1][s];
-          kind_scan[level][s] = kind_scan[level-1][s];
         end
       end
     end
   end
 
-  // Number each boundary and give the kind of the piece that it ends
+  // Count the boundaries before each position in two windows, and give the kind of the piece that each ends
+  // The list stage adds the two counts, so that the last adder level stays out of the input path.
   always_comb begin
-    in_ordinal[0] = '0;
+    in_near_count[0] = '0;
+    in_far_count[0] = '0;
     in_end_kind[0] = KIND_EMPTY;
     for (int s = 1; s < POSITIONS; s++) begin
-      in_ordinal[s] = boundary_scan[LEVELS][s-1];
-      in_end_kind[s] = kind_scan[LEVELS][s-1];
+      in_near_count[s] = g_scan[LEVELS-1].count[s-1];
+      in_far_count[s] = (s > WINDOW) ? g_scan[LEVELS-1].count[(s-1-WINDOW) % POSITIONS] : '0;
+      in_end_kind[s] = g_scan[LEVELS].kind[s-1];
     end
   end
 
-  // Find beats that need no split
+  // Mark the boundaries that pop or push in the middle of the stack
+  always_comb begin
+    for (int s = 0; s < POSITIONS; s++) begin
+      in_dotdot[s] = in_boundary[s] && in_end_kind[s] == KIND_DOTDOT;
+      in_other[s] = in_boundary[s] && in_end_kind[s] == KIND_OTHER && s != END_POSITION;
+    end
+  end
+
+  // Find beats that grow beyond a beat of bytes
   always_comb begin
     in_byte_count = '0;
     for (int s = 0; s < SLOTS; s++) begin
       in_byte_count = in_byte_count + 6'(s_slot_valid[s]);
     end
     in_has_cap = in_byte_count > 6'(BEAT_BYTES);
-    in_late_dotdot = 1'b0;
-    for (int s = 0; s < POSITIONS; s++) begin
-      if (in_boundary[s] && in_end_kind[s] == KIND_DOTDOT && in_ordinal[s] != '0) begin
-        in_late_dotdot = 1'b1;
-      end
-    end
-    in_simple = !in_has_cap && !in_late_dotdot && (7'(in_ordinal[END_POSITION]) + 7'(s_eop) <= 7'(EVENTS));
   end
 
   // ---------------------------------------------------------------------------
   // Held beat
 
   logic hold_valid;
-  logic hold_simple;
   logic hold_load;
   logic hold_gclk;
   logic [5:0] hold_ctx;
@@ -176,25 +201,22 @@ module urc_segment
   logic [SLOTS-1:0] hold_slot_valid;
   logic [SLOTS-1:0][7:0] hold_slot_data;
   logic [POSITIONS-1:0] hold_boundary;
-  logic [POSITIONS-1:0][ORDINAL_BITS-1:0] hold_ordinal;
+  logic [POSITIONS-1:0][ORDINAL_BITS-1:0] hold_near_count;
+  logic [POSITIONS-1:0][ORDINAL_BITS-1:0] hold_far_count;
   logic [POSITIONS-1:0][1:0] hold_end_kind;
+  logic [POSITIONS-1:0] hold_dotdot;
+  logic [POSITIONS-1:0] hold_other;
 
-  logic advance;
-  logic beat_done;
-  logic part_ready;
+  logic list_ready;
 
-  assign s_ready = !hold_valid || (hold_simple && part_ready);
+  assign s_ready = !hold_valid || list_ready;
   assign hold_load = s_valid && s_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       hold_valid <= 1'b0;
-      hold_simple <= 1'b0;
-    end else if (hold_load) begin
-      hold_valid <= 1'b1;
-      hold_simple <= in_simple;
-    end else if (advance && beat_done) begin
-      hold_valid <= 1'b0;
+    end else if (s_ready) begin
+      hold_valid <= s_valid;
     end
   end
 
@@ -214,243 +236,540 @@ module urc_segment
     hold_slot_valid <= s_slot_valid;
     hold_slot_data <= s_slot_data;
     hold_boundary <= in_boundary;
-    hold_ordinal <= in_ordinal;
+    hold_near_count <= in_near_count;
+    hold_far_count <= in_far_count;
     hold_end_kind <= in_end_kind;
+    hold_dotdot <= in_dotdot;
+    hold_other <= in_other;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Boundary list
+
+  logic [ENTRIES-1:0] entry_found;
+  logic [ENTRIES-1:0][1:0] entry_kind;
+  logic [ENTRIES-1:0] entry_end;
+  logic [ENTRIES-1:0] entry_high;
+  logic [POSITIONS-1:0][ORDINAL_BITS-1:0] hold_ordinal;
+  logic [1:0] kind_carry;
+  logic [1:0] beat_start_kind;
+  logic [1:0] beat_trailing_kind;
+  logic [1:0] first_raw_kind;
+  logic later_empty;
+
+  // Finish the boundary numbers of the last slots, left open by the prefix stage
+  always_comb begin
+    for (int s = 0; s < POSITIONS; s++) begin
+      hold_ordinal[s] = hold_near_count[s] + hold_far_count[s];
+    end
+  end
+
+  // Gather the boundaries in order of their numbers
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      entry_found[k] = 1'b0;
+      entry_kind[k] = KIND_EMPTY;
+      entry_end[k] = 1'b0;
+      entry_high[k] = 1'b0;
+      for (int s = k; s < POSITIONS; s++) begin
+        if (hold_boundary[s] && hold_ordinal[s] == ORDINAL_BITS'(k)) begin
+          entry_found[k] = 1'b1;
+          entry_kind[k] = entry_kind[k] | hold_end_kind[s];
+          entry_end[k] = entry_end[k] | (s == END_POSITION);
+          entry_high[k] = entry_high[k] | (s >= RAW_FIRST_SLOT);
+        end
+      end
+    end
+    beat_start_kind = hold_sop ? KIND_EMPTY : kind_carry;
+    first_raw_kind = entry_kind[0];
+    entry_kind[0] = join_kind(beat_start_kind, entry_kind[0]);
+    if (hold_ordinal[END_POSITION] != '0) begin
+      beat_trailing_kind = hold_end_kind[END_POSITION];
+    end else begin
+      beat_trailing_kind = join_kind(beat_start_kind, hold_end_kind[END_POSITION]);
+    end
+  end
+
+  // Mark the collapses after the first boundary
+  always_comb begin
+    later_empty = 1'b0;
+    for (int s = 0; s < POSITIONS; s++) begin
+      if (hold_boundary[s] && hold_ordinal[s] != '0 && hold_end_kind[s] == KIND_EMPTY && s != END_POSITION) begin
+        later_empty = 1'b1;
+      end
+    end
+  end
+
+  logic list_valid;
+  logic list_load;
+  logic list_gclk;
+  logic tab_ready;
+  logic [5:0] list_ctx;
+  logic list_sop;
+  logic list_eop;
+  logic [7:0] list_flags;
+  logic list_has_cap;
+  logic list_carried;
+  logic [1:0] list_trailing_kind;
+  logic [1:0] list_first_raw_kind;
+  logic [5:0] list_dotdots;
+  logic [5:0] list_others;
+  logic list_later_empty;
+  logic [ENTRIES-1:0] list_found;
+  logic [ENTRIES-1:0][1:0] list_kind;
+  logic [ENTRIES-1:0] list_end;
+  logic [ENTRIES-1:0] list_high;
+  logic [SLOTS-1:0] list_slot_valid;
+  logic [SLOTS-1:0][7:0] list_slot_data;
+  logic [SLOTS-1:0] list_slash;
+  logic [SLOTS-1:0][ORDINAL_BITS-1:0] list_ordinal;
+
+  assign list_ready = !list_valid || tab_ready;
+  assign list_load = hold_valid && list_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      list_valid <= 1'b0;
+    end else if (list_ready) begin
+      list_valid <= hold_valid;
+    end
+  end
+
+  // Carry the kind of the open segment from beat to beat
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      kind_carry <= KIND_EMPTY;
+    end else if (load_enable) begin
+      kind_carry <= load_state[1:0];
+    end else if (list_load) begin
+      kind_carry <= beat_trailing_kind;
+    end
+  end
+
+  urc_clock_gate u_list_gate (
+    .clk(clk),
+    .enable(list_load | reset),
+    .test_enable(test_mode),
+    .gclk(list_gclk)
+  );
+
+  always_ff @(posedge list_gclk) begin
+    list_ctx <= hold_ctx;
+    list_sop <= hold_sop;
+    list_eop <= hold_eop;
+    list_flags <= hold_flags;
+    list_has_cap <= hold_has_cap;
+    list_carried <= beat_start_kind != KIND_EMPTY;
+    list_trailing_kind <= beat_trailing_kind;
+    list_first_raw_kind <= first_raw_kind;
+    list_dotdots <= count_positions(hold_dotdot);
+    list_others <= count_positions(hold_other);
+    list_later_empty <= later_empty;
+    list_found <= entry_found;
+    list_kind <= entry_kind;
+    list_end <= entry_end;
+    list_high <= entry_high;
+    list_slot_valid <= hold_slot_valid;
+    list_slot_data <= hold_slot_data;
+    list_slash <= hold_boundary[SLOTS-1:0];
+    for (int s = 0; s < SLOTS; s++) begin
+      list_ordinal[s] <= hold_ordinal[s];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sub-beat tables
+
+  logic [PADDED-1:0] padded_found;
+  logic [PADDED-1:0][1:0] padded_kind;
+  logic [PADDED-1:0] padded_end;
+  logic [PADDED-1:0] padded_high;
+  logic [POINTERS-1:0][EVENTS:0] fast_step;
+  logic [POINTERS-1:0] fast_exhausted;
+  logic [POINTERS-1:0][DELTA_BITS-1:0] fast_delta;
+  logic [POINTERS-1:0] slow_step;
+  logic [POINTERS-1:0] slow_exhausted;
+  logic [MAX_DEPTH:1] depth_fits;
+
+  // Extend the list with absent entries
+  always_comb begin
+    padded_found = '0;
+    padded_kind = '0;
+    padded_end = '0;
+    padded_high = '0;
+    padded_found[ENTRIES-1:0] = list_found;
+    padded_kind[ENTRIES-1:0] = list_kind;
+    padded_end[ENTRIES-1:0] = list_end;
+    padded_high[ENTRIES-1:0] = list_high;
+  end
+
+  // Split the beat from each boundary, assuming the depth stays clear of both limits
+  // The iterator uses these steps only for a beat that cannot reach either limit, and takes one boundary a cycle otherwise.
+  always_comb begin
+    logic [EVENTS:0] stop;
+    logic [EVENTS:0] terminal;
+    logic kept;
+    logic push;
+    logic pop;
+    logic take;
+    for (int k = 0; k < POINTERS; k++) begin
+      stop = '0;
+      kept = 1'b0;
+      fast_exhausted[k] = 1'b0;
+      fast_delta[k] = '0;
+      fast_step[k] = '0;
+      for (int j = 0; j <= EVENTS; j++) begin
+        terminal[j] = !padded_found[k+j] || (list_has_cap && !padded_high[k] && padded_high[k+j]);
+      end
+      for (int j = 0; j < EVENTS; j++) begin
+        push = !padded_end[k+j] && (padded_kind[k+j] == KIND_OTHER
+               || (k + j == 0 && list_sop && padded_kind[k+j] == KIND_EMPTY));
+        pop = padded_kind[k+j] == KIND_DOTDOT;
+        take = !stop[j] && !terminal[j] && !(pop && kept);
+        if (!stop[j] && terminal[j]) begin
+          fast_exhausted[k] = 1'b1;
+        end
+        if (!stop[j] && !take) begin
+          fast_step[k][j] = 1'b1;
+        end
+        stop[j+1] = stop[j] || !take;
+        if (take) begin
+          kept = kept || push;
+          fast_delta[k] = fast_delta[k] + DELTA_BITS'(push) - DELTA_BITS'(pop);
+        end
+      end
+      if (!stop[EVENTS]) begin
+        fast_step[k][EVENTS] = 1'b1;
+        if (terminal[EVENTS]) begin
+          fast_exhausted[k] = 1'b1;
+        end
+      end
+      slow_step[k] = !terminal[0];
+      slow_exhausted[k] = terminal[0] || terminal[1];
+    end
+  end
+
+  logic first_dotdot;
+  logic first_push;
+  logic first_root;
+  logic first_empty;
+  logic [6:0] beat_dotdots;
+  logic [6:0] beat_pushes;
+  logic beat_needs_floor;
+  logic [6:0] depth_floor;
+
+  // Find the depths at which the whole beat keeps clear of both limits
+  always_comb begin
+    first_dotdot = list_found[0] && list_kind[0] == KIND_DOTDOT;
+    first_root = list_found[0] && !list_end[0] && list_sop && list_kind[0] == KIND_EMPTY;
+    first_push = list_found[0] && !list_end[0] && list_kind[0] == KIND_OTHER;
+    first_empty = list_found[0] && !list_end[0] && !list_sop && list_kind[0] == KIND_EMPTY;
+    beat_dotdots = 7'(list_dotdots) + 7'(first_dotdot)
+                   - 7'(list_found[0] && list_first_raw_kind == KIND_DOTDOT);
+    beat_pushes = 7'(list_others) + 7'(first_push) + 7'(first_root)
+                  - 7'(list_found[0] && !list_end[0] && list_first_raw_kind == KIND_OTHER);
+    beat_needs_floor = beat_dotdots != '0 || list_later_empty || first_empty;
+    depth_floor = beat_needs_floor ? beat_dotdots + 7'd2 - 7'(first_root) : 7'd0;
+    for (int d = 1; d <= MAX_DEPTH; d++) begin
+      depth_fits[d] = 7'(d) >= depth_floor && 7'(d) + beat_pushes <= 7'(MAX_DEPTH);
+    end
+  end
+
+  logic tab_valid;
+  logic tab_load;
+  logic tab_gclk;
+  logic [5:0] tab_ctx;
+  logic tab_sop;
+  logic tab_eop;
+  logic [7:0] tab_flags;
+  logic tab_has_cap;
+  logic tab_split_first;
+  logic tab_carried;
+  logic [1:0] tab_trailing_kind;
+  logic [MAX_DEPTH:1] tab_depth_fits;
+  logic [PADDED-1:0] tab_found;
+  logic [PADDED-1:0][1:0] tab_kind;
+  logic [PADDED-1:0] tab_end;
+  logic [POINTERS-1:0][EVENTS:0] tab_fast_step;
+  logic [POINTERS-1:0] tab_fast_exhausted;
+  logic [POINTERS-1:0][DELTA_BITS-1:0] tab_fast_delta;
+  logic [POINTERS-1:0] tab_slow_step;
+  logic [POINTERS-1:0] tab_slow_exhausted;
+  logic [SLOTS-1:0] tab_slot_valid;
+  logic [SLOTS-1:0][7:0] tab_slot_data;
+  logic [SLOTS-1:0] tab_slash;
+  logic [SLOTS-1:0][ORDINAL_BITS-1:0] tab_ordinal;
+
+  logic advance;
+  logic beat_done;
+
+  assign tab_ready = !tab_valid || (advance && beat_done);
+  assign tab_load = list_valid && tab_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tab_valid <= 1'b0;
+    end else if (tab_ready) begin
+      tab_valid <= list_valid;
+    end
+  end
+
+  urc_clock_gate u_tab_gate (
+    .clk(clk),
+    .enable(tab_load | reset),
+    .test_enable(test_mode),
+    .gclk(tab_gclk)
+  );
+
+  always_ff @(posedge tab_gclk) begin
+    tab_ctx <= list_ctx;
+    tab_sop <= list_sop;
+    tab_eop <= list_eop;
+    tab_flags <= list_flags;
+    tab_has_cap <= list_has_cap;
+    tab_split_first <= list_has_cap && list_high[0];
+    tab_carried <= list_carried;
+    tab_trailing_kind <= list_trailing_kind;
+    tab_depth_fits <= depth_fits;
+    tab_found <= padded_found;
+    tab_kind <= padded_kind;
+    tab_end <= padded_end;
+    tab_fast_step <= fast_step;
+    tab_fast_exhausted <= fast_exhausted;
+    tab_fast_delta <= fast_delta;
+    tab_slow_step <= slow_step;
+    tab_slow_exhausted <= slow_exhausted;
+    tab_slot_valid <= list_slot_valid;
+    tab_slot_data <= list_slot_data;
+    tab_slash <= list_slash;
+    tab_ordinal <= list_ordinal;
   end
 
   // ---------------------------------------------------------------------------
   // Sub-beat iterator
 
-  logic [EVENTS:0][ORDINAL_BITS-1:0] target;
-  logic [ORDINAL_BITS-1:0] next_boundary;
+  logic iterator_gclk;
+  logic [POINTERS-1:0] pointer;
+  logic [POINTERS-1:0] pointer_clear;
+  logic first;
+  logic later;
+  logic first_look;
+  logic later_look;
+  logic [1:0] number_start;
   logic second_half;
-  logic carry_literal;
-  logic [4:0] carry_depth;
-  logic [1:0] carry_kind;
+  logic fast;
+  logic slow;
+  logic literal;
+  logic [4:0] depth;
+  logic x_ready;
 
-  logic first_part;
   logic clean_start;
   logic start_literal;
   logic [4:0] start_depth;
-  logic [1:0] start_kind;
-
-  logic [EVENTS:0][SLOTS-1:0] member;
-  logic hit;
-  logic [EVENTS:0] found;
-  logic [EVENTS:0] found_high;
-  logic [EVENTS:0] found_end;
-  logic [EVENTS:0][1:0] found_kind;
-  logic [EVENTS:0] usable;
-  logic [EVENTS:0][1:0] kind;
-  logic carried;
-
-  assign next_boundary = target[0];
-  assign first_part = next_boundary == '0 && !second_half;
-  assign clean_start = hold_sop && first_part;
-  assign start_literal = clean_start ? 1'b0 : carry_literal;
-  assign start_depth = clean_start ? 5'd1 : carry_depth;
-  assign start_kind = clean_start ? KIND_EMPTY : carry_kind;
-
-  // Look up the next boundaries by number
-  always_comb begin
-    for (int i = 0; i <= EVENTS; i++) begin
-      found[i] = 1'b0;
-      found_high[i] = 1'b0;
-      found_end[i] = 1'b0;
-      found_kind[i] = KIND_EMPTY;
-      for (int s = 0; s < POSITIONS; s++) begin
-        hit = hold_boundary[s] && hold_ordinal[s] == target[i];
-        found[i] = found[i] | hit;
-        found_high[i] = found_high[i] | (hit && s >= RAW_FIRST_SLOT);
-        found_end[i] = found_end[i] | (hit && s == END_POSITION);
-        found_kind[i] = found_kind[i] | (hold_end_kind[s] & {2{hit}});
-      end
-      usable[i] = found[i] && (!hold_has_cap || found_high[i] == second_half);
-      for (int s = 0; s < SLOTS; s++) begin
-        member[i][s] = hold_ordinal[s] == target[i];
-      end
-    end
-  end
-
-  // Join the first segment with the segment carried from the beat before
-  always_comb begin
-    kind = found_kind;
-    if (next_boundary == '0) begin
-      kind[0] = join_kind(start_kind, found_kind[0]);
-    end
-    carried = next_boundary == '0 && start_kind != KIND_EMPTY;
-  end
-
-  logic [EVENTS:0] chain_stop;
-  logic [EVENTS:0] chain_exhausted;
-  logic [EVENTS:0] chain_literal;
-  logic [EVENTS:0] chain_kept;
-  logic [EVENTS:0] chain_rewind;
-  logic [EVENTS:0] chain_traversal;
-  logic [EVENTS:0] chain_depth_flag;
-  logic [EVENTS:0][4:0] chain_depth;
-  logic [EVENTS:0][4:0] chain_rewind_index;
-  logic [EVENTS:0][COUNT_BITS-1:0] chain_pushes;
-  logic [EVENTS-1:0] take;
-  logic [EVENTS-1:0] slash_keep;
-  logic [EVENTS-1:0] pushed;
-  logic [EVENTS:0] segment_keep;
-  logic [EVENTS:0] byte_keep;
+  logic start_fits;
+  logic use_fast;
+  logic split_now;
+  logic [POINTERS-1:0] position;
+  logic [31:0] fits_by_depth;
+  logic slow_take;
+  logic [EVENTS:0] first_step;
+  logic first_exhausted;
+  logic [DELTA_BITS-1:0] first_delta;
+  logic [EVENTS:0] fast_select;
+  logic [EVENTS:0] slow_select;
+  logic fast_exhausted_select;
+  logic slow_exhausted_select;
+  logic [DELTA_BITS-1:0] delta_select;
+  logic [POINTERS-1:0] fast_next;
+  logic [POINTERS-1:0] slow_next;
+  logic [EVENTS:0] step;
   logic exhausted;
-  logic [2*EVENTS:0][ORDINAL_BITS-1:0] ahead;
-  logic [EVENTS:0] stop_at;
-  logic [EVENTS:0][ORDINAL_BITS-1:0] following_target;
-  logic [4:0] push_index;
-  logic [1:0] trailing_kind;
+  logic [POINTERS-1:0] next_pointer;
+  logic first_exhausted_fast;
+  logic first_exhausted_slow;
+  logic [DELTA_BITS-1:0] delta;
+  logic [1:0] pointer_kind;
+  logic pointer_end;
+  logic [4:0] fast_depth;
+  logic [4:0] slow_depth;
+  logic slow_literal;
+  logic [4:0] next_depth;
+  logic next_literal;
 
-  // Resolve the boundaries in order
+  assign advance = tab_valid && x_ready;
+  assign clean_start = first && tab_sop;
+  assign start_literal = clean_start ? 1'b0 : literal;
+  assign start_depth = clean_start ? 5'd1 : depth;
+
+  // Start every beat at its first boundary
   always_comb begin
-    chain_stop[0] = 1'b0;
-    chain_exhausted[0] = 1'b0;
-    chain_literal[0] = start_literal;
-    chain_kept[0] = 1'b0;
-    chain_rewind[0] = 1'b0;
-    chain_traversal[0] = 1'b0;
-    chain_depth_flag[0] = 1'b0;
-    chain_depth[0] = start_depth;
-    chain_rewind_index[0] = '0;
-    chain_pushes[0] = '0;
-  end
-
-  for (genvar i = 0; i < EVENTS; i++) begin : g_chain
-    always_comb begin
-      chain_literal[i+1] = chain_literal[i];
-      chain_kept[i+1] = chain_kept[i];
-      chain_rewind[i+1] = chain_rewind[i];
-      chain_traversal[i+1] = chain_traversal[i];
-      chain_depth_flag[i+1] = chain_depth_flag[i];
-      chain_depth[i+1] = chain_depth[i];
-      chain_rewind_index[i+1] = chain_rewind_index[i];
-      chain_pushes[i+1] = chain_pushes[i];
-      slash_keep[i] = 1'b0;
-      pushed[i] = 1'b0;
-      segment_keep[i] = chain_literal[i] || kind[i] == KIND_OTHER || !found[i];
-
-      // Stop at a rewind that would follow a kept byte
-      take[i] = !chain_stop[i] && usable[i] && !(!chain_literal[i] && kind[i] == KIND_DOTDOT && chain_kept[i]);
-      chain_stop[i+1] = chain_stop[i] || !take[i];
-      chain_exhausted[i+1] = chain_exhausted[i] || (!chain_stop[i] && !usable[i]);
-
-      if (take[i]) begin
-        if (chain_literal[i]) begin
-          slash_keep[i] = kind[i] != KIND_EMPTY && !found_end[i];
-          chain_kept[i+1] = chain_kept[i] || kind[i] != KIND_EMPTY;
-        end else if (kind[i] == KIND_EMPTY && chain_depth[i] >= 5'd2) begin
-          chain_kept[i+1] = chain_kept[i];
-        end else if (kind[i] == KIND_DOTDOT && chain_depth[i] >= 5'd3) begin
-          chain_depth[i+1] = chain_depth[i] - 5'd1;
-          chain_rewind[i+1] = 1'b1;
-          chain_rewind_index[i+1] = chain_depth[i] - 5'd2;
-        end else if (kind[i] == KIND_DOT || kind[i] == KIND_DOTDOT) begin
-          chain_traversal[i+1] = chain_traversal[i] || kind[i] == KIND_DOTDOT;
-          if (i == 0 && carried) begin
-            chain_rewind[i+1] = 1'b1;
-            chain_rewind_index[i+1] = chain_depth[i] - 5'd1;
-          end
-        end else if (!found_end[i]) begin
-          slash_keep[i] = 1'b1;
-          chain_kept[i+1] = 1'b1;
-          if (chain_depth[i] < 5'(MAX_DEPTH)) begin
-            pushed[i] = 1'b1;
-            chain_depth[i+1] = chain_depth[i] + 5'd1;
-            chain_pushes[i+1] = chain_pushes[i] + COUNT_BITS'(1);
-          end else begin
-            chain_depth_flag[i+1] = 1'b1;
-            chain_literal[i+1] = 1'b1;
-          end
-        end
-      end
+    position[0] = first || pointer[0];
+    for (int k = 1; k < POINTERS; k++) begin
+      position[k] = pointer[k] && later;
     end
   end
 
+  // Choose the fast split at the first sub-beat of a beat
   always_comb begin
-    segment_keep[EVENTS] = chain_literal[EVENTS] || kind[EVENTS] == KIND_OTHER || !found[EVENTS];
-    exhausted = chain_exhausted[EVENTS] || (!chain_stop[EVENTS] && !usable[EVENTS]);
+    fits_by_depth = '0;
+    fits_by_depth[MAX_DEPTH:1] = tab_depth_fits;
+    start_fits = clean_start ? tab_depth_fits[1] : fits_by_depth[depth];
+    use_fast = first ? (start_literal || start_fits) : fast;
+    split_now = first && tab_split_first;
   end
 
-  logic [EVENTS:0] hold;
-
-  // Mark the segments whose bytes fall in this sub-beat
+  // Step from the first boundary
   always_comb begin
-    for (int i = 0; i < EVENTS; i++) begin
-      byte_keep[i] = segment_keep[i] && !chain_stop[i] && (take[i] || exhausted);
-    end
-    byte_keep[EVENTS] = segment_keep[EVENTS] && !chain_stop[EVENTS] && exhausted;
-  end
-
-  // Mark the dots of an open '.' or '..' segment kept at the end of the beat
-  always_comb begin
-    for (int i = 0; i <= EVENTS; i++) begin
-      hold[i] = byte_keep[i] && !found[i] && !chain_literal[i] && !hold_eop
-                && (trailing_kind == KIND_DOT || trailing_kind == KIND_DOTDOT);
-    end
-  end
-
-  // Find where the next sub-beat starts
-  always_comb begin
-    for (int k = 0; k <= 2 * EVENTS; k++) begin
-      ahead[k] = next_boundary + ORDINAL_BITS'(k);
-    end
-    for (int j = 0; j <= EVENTS; j++) begin
-      stop_at[j] = !chain_stop[j] && (j == EVENTS || !take[j % EVENTS]);
-    end
-    for (int i = 0; i <= EVENTS; i++) begin
-      following_target[i] = '0;
-      for (int j = 0; j <= EVENTS; j++) begin
-        if (stop_at[j]) begin
-          following_target[i] = following_target[i] | ahead[i+j];
-        end
-      end
-    end
-    push_index = chain_depth[EVENTS] - 5'(chain_pushes[EVENTS]);
-  end
-
-  assign beat_done = exhausted && (second_half || !hold_has_cap);
-  assign advance = hold_valid && part_ready;
-
-  // Carry the open segment into the next beat
-  always_comb begin
-    if (hold_ordinal[END_POSITION] != '0) begin
-      trailing_kind = hold_end_kind[END_POSITION];
+    first_exhausted_fast = split_now || tab_fast_exhausted[0];
+    first_exhausted_slow = split_now || tab_slow_exhausted[0];
+    first_exhausted = use_fast ? first_exhausted_fast : first_exhausted_slow;
+    first_delta = split_now ? '0 : tab_fast_delta[0];
+    if (split_now) begin
+      first_step = (EVENTS+1)'(1);
+    end else if (use_fast) begin
+      first_step = tab_fast_step[0];
     end else begin
-      trailing_kind = join_kind(start_kind, hold_end_kind[END_POSITION]);
+      first_step = tab_slow_step[0] ? (EVENTS+1)'(2) : (EVENTS+1)'(1);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset || (advance && beat_done)) begin
+  // Step from a later boundary in both modes
+  always_comb begin
+    fast_select = '0;
+    slow_select = '0;
+    fast_exhausted_select = 1'b0;
+    slow_exhausted_select = 1'b0;
+    delta_select = '0;
+    for (int k = 1; k < POINTERS; k++) begin
+      fast_select = fast_select | (tab_fast_step[k] & {(EVENTS+1){position[k]}});
+      slow_select[1] = slow_select[1] | (position[k] && tab_slow_step[k]);
+      slow_select[0] = slow_select[0] | (position[k] && !tab_slow_step[k]);
+      fast_exhausted_select = fast_exhausted_select | (position[k] && tab_fast_exhausted[k]);
+      slow_exhausted_select = slow_exhausted_select | (position[k] && tab_slow_exhausted[k]);
+      delta_select = delta_select | (tab_fast_delta[k] & {DELTA_BITS{position[k]}});
+    end
+    for (int j = 0; j < POINTERS; j++) begin
+      fast_next[j] = 1'b0;
       for (int i = 0; i <= EVENTS; i++) begin
-        target[i] <= ORDINAL_BITS'(i);
+        if (j - i >= 1) begin
+          fast_next[j] = fast_next[j] | (position[j-i] && tab_fast_step[j-i][i]);
+        end
       end
+      slow_next[j] = (j >= 2 && position[j-1] && tab_slow_step[j-1]) || (j >= 1 && position[j] && !tab_slow_step[j]);
+    end
+  end
+
+  // Move the pointer by the step
+  always_comb begin
+    for (int j = 0; j < POINTERS; j++) begin
+      next_pointer[j] = (j <= EVENTS && position[0] && first_step[j % (EVENTS + 1)]) || (fast ? fast_next[j] : slow_next[j]);
+    end
+    step = (first_step & {(EVENTS+1){position[0]}}) | (slow ? slow_select : fast_select);
+    exhausted = (position[0] && first_exhausted) || (slow ? slow_exhausted_select : fast_exhausted_select);
+    delta = position[0] ? first_delta : delta_select;
+  end
+
+  assign beat_done = exhausted && (second_half || !tab_has_cap);
+
+  // Update the depth by the pushes and pops of the sub-beat
+  always_comb begin
+    pointer_kind = KIND_EMPTY;
+    pointer_end = 1'b0;
+    slow_take = 1'b0;
+    for (int k = 0; k < POINTERS; k++) begin
+      pointer_kind = pointer_kind | (tab_kind[k] & {2{position[k]}});
+      pointer_end = pointer_end | (tab_end[k] && position[k]);
+      slow_take = slow_take | (tab_slow_step[k] && position[k]);
+    end
+    slow_take = slow_take && !split_now;
+    fast_depth = start_literal ? start_depth : start_depth + {{(5-DELTA_BITS){delta[DELTA_BITS-1]}}, delta};
+    slow_depth = start_depth;
+    slow_literal = start_literal;
+    if (slow_take && !start_literal) begin
+      if (pointer_kind == KIND_DOTDOT && start_depth >= 5'd3) begin
+        slow_depth = start_depth - 5'd1;
+      end else if ((pointer_kind == KIND_OTHER || (pointer_kind == KIND_EMPTY && start_depth == 5'd1)) && !pointer_end) begin
+        if (start_depth < 5'(MAX_DEPTH)) begin
+          slow_depth = start_depth + 5'd1;
+        end else begin
+          slow_literal = 1'b1;
+        end
+      end
+    end
+    next_depth = use_fast ? fast_depth : slow_depth;
+    next_literal = use_fast ? start_literal : slow_literal;
+  end
+
+  urc_clock_gate u_iterator_gate (
+    .clk(clk),
+    .enable(advance | reset),
+    .test_enable(test_mode),
+    .gclk(iterator_gclk)
+  );
+
+  // Keep a second pointer, in the other polarity, for the window lookup
+  always_ff @(posedge iterator_gclk) begin
+    if (reset) begin
+      pointer <= POINTERS'(1);
+      pointer_clear <= ~POINTERS'(1);
       second_half <= 1'b0;
+      first <= 1'b1;
+      later <= 1'b0;
+      fast <= 1'b0;
+      slow <= 1'b1;
+    end else begin
+      pointer <= next_pointer;
+      pointer_clear <= ~next_pointer;
+      second_half <= !beat_done && (second_half || exhausted);
+      first <= beat_done;
+      later <= !beat_done;
+      fast <= use_fast;
+      slow <= !use_fast;
+    end
+  end
+
+  // Keep copies of the start flag on the free-running clock, so that they stay separate registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_look <= 1'b1;
+      later_look <= 1'b0;
     end else if (advance) begin
-      target <= following_target;
-      second_half <= second_half || exhausted;
+      first_look <= beat_done;
+      later_look <= !beat_done;
+    end
+  end
+
+  // Reset these two start flags to 0 to keep them separate registers, which is safe because the pointer numbers 0 after reset
+  always_ff @(posedge iterator_gclk) begin
+    if (reset) begin
+      number_start[0] <= 1'b0;
+    end else begin
+      number_start[0] <= beat_done;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      carry_literal <= 1'b0;
-      carry_depth <= 5'd1;
-      carry_kind <= KIND_EMPTY;
-    end else if (load_enable) begin
-      carry_literal <= load_state[7];
-      carry_depth <= load_state[6:2];
-      carry_kind <= load_state[1:0];
+      number_start[1] <= 1'b0;
     end else if (advance) begin
-      carry_literal <= chain_literal[EVENTS];
-      carry_depth <= chain_depth[EVENTS];
-      carry_kind <= beat_done ? trailing_kind : start_kind;
+      number_start[1] <= beat_done;
     end
   end
 
-  assign park_state = {carry_literal, carry_depth, carry_kind};
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      literal <= 1'b0;
+      depth <= 5'd1;
+    end else if (load_enable) begin
+      literal <= load_state[7];
+      depth <= load_state[6:2];
+    end else if (advance) begin
+      literal <= next_literal;
+      depth <= next_depth;
+    end
+  end
+
+  assign park_state = {literal, depth, kind_carry};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -461,85 +780,323 @@ module urc_segment
   end
 
   // ---------------------------------------------------------------------------
-  // Sub-beat register
+  // Window register
+
+  logic [EVENTS:0] window_found;
+  logic [EVENTS:0][1:0] window_kind;
+  logic [EVENTS:0] window_end;
+  logic [EVENTS:0][SLOTS-1:0] member;
+  logic [SLOTS-1:0] in_half;
+  logic [ORDINAL_BITS-1:0] pointer_number;
+  logic [ORDINAL_BITS-1:0] clear_number;
+  logic [3:0][ORDINAL_BITS-1:0] start_number;
+  logic [SLOTS-1:0][ORDINAL_BITS-1:0] distance;
+
+  // Number the first boundary of the window four times, from both pointer copies and four start flags, to split the load
+  always_comb begin
+    pointer_number = '0;
+    clear_number = '0;
+    for (int k = 1; k < POINTERS; k++) begin
+      pointer_number = pointer_number | (ORDINAL_BITS'(k) & {ORDINAL_BITS{pointer[k]}});
+      clear_number = clear_number | (ORDINAL_BITS'(k) & {ORDINAL_BITS{!pointer_clear[k]}});
+    end
+    start_number[0] = number_start[0] ? '0 : pointer_number;
+    start_number[1] = later_look ? pointer_number : '0;
+    start_number[2] = first_look ? '0 : clear_number;
+    start_number[3] = number_start[1] ? '0 : clear_number;
+    for (int s = 0; s < SLOTS; s++) begin
+      distance[s] = tab_ordinal[s] - start_number[s / 10];
+    end
+  end
+
+  // Look up the boundaries of the window
+  always_comb begin
+    for (int i = 0; i <= EVENTS; i++) begin
+      window_found[i] = 1'b0;
+      window_kind[i] = KIND_EMPTY;
+      window_end[i] = 1'b0;
+      for (int k = 0; k < POINTERS; k++) begin
+        window_found[i] = window_found[i] | (!pointer_clear[k] && tab_found[k+i]);
+        window_kind[i] = window_kind[i] | (tab_kind[k+i] & {2{!pointer_clear[k]}});
+        window_end[i] = window_end[i] | (!pointer_clear[k] && tab_end[k+i]);
+      end
+      if (first_look) begin
+        window_found[i] = tab_found[i];
+        window_kind[i] = tab_kind[i];
+        window_end[i] = tab_end[i];
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        member[i][s] = distance[s] == ORDINAL_BITS'(i);
+      end
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      in_half[s] = !tab_has_cap || ((s >= RAW_FIRST_SLOT) == second_half);
+    end
+  end
+
+  logic x_valid;
+  logic x_gclk;
+  logic part_ready;
+  logic [5:0] x_ctx;
+  logic x_sop;
+  logic x_eop;
+  logic x_last;
+  logic [7:0] x_flags;
+  logic x_carried;
+  logic [1:0] x_trailing_kind;
+  logic x_literal;
+  logic [4:0] x_depth;
+  logic [EVENTS:0] x_step;
+  logic x_exhausted;
+  logic [EVENTS:0] x_found;
+  logic [EVENTS:0][1:0] x_kind;
+  logic [EVENTS:0] x_end;
+  logic [EVENTS:0][SLOTS-1:0] x_member;
+  logic [SLOTS-1:0] x_slot_valid;
+  logic [SLOTS-1:0][7:0] x_slot_data;
+  logic [SLOTS-1:0] x_slash;
+
+  assign x_ready = !x_valid || part_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      x_valid <= 1'b0;
+    end else if (x_ready) begin
+      x_valid <= tab_valid;
+    end
+  end
+
+  urc_clock_gate u_x_gate (
+    .clk(clk),
+    .enable(advance | reset),
+    .test_enable(test_mode),
+    .gclk(x_gclk)
+  );
+
+  always_ff @(posedge x_gclk) begin
+    x_ctx <= tab_ctx;
+    x_sop <= clean_start;
+    x_eop <= tab_eop;
+    x_last <= tab_eop && beat_done;
+    x_flags <= tab_flags;
+    x_carried <= (first_look || !pointer_clear[0]) && tab_carried;
+    x_trailing_kind <= tab_trailing_kind;
+    x_literal <= start_literal;
+    x_depth <= start_depth;
+    x_step <= step;
+    x_exhausted <= exhausted;
+    x_found <= window_found;
+    x_kind <= window_kind;
+    x_end <= window_end;
+    x_member <= member;
+    x_slot_valid <= tab_slot_valid & in_half;
+    x_slot_data <= tab_slot_data;
+    x_slash <= tab_slash;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Boundary resolution
+
+  logic [EVENTS:0] take;
+  logic first_literal;
+  logic first_pop;
+  logic first_rewind;
+  logic traversal;
+  logic depth_flag;
+  logic later_literal;
+  logic [EVENTS-1:0] slash_keep;
+  logic [EVENTS-1:0] pushed;
+  logic [EVENTS-1:0] popped;
+  logic [EVENTS:0] segment_keep;
+  logic [EVENTS:0] byte_keep;
+  logic [EVENTS:0] hold;
+  logic [COUNT_BITS-1:0] push_count;
+  logic [COUNT_BITS-1:0] pop_count;
+  logic [4:0] push_index;
+  logic [4:0] rewind_index;
+  logic rewind;
+
+  // Mark the boundaries taken by this sub-beat
+  always_comb begin
+    for (int i = 0; i <= EVENTS; i++) begin
+      take[i] = 1'b0;
+      for (int m = i + 1; m <= EVENTS; m++) begin
+        take[i] = take[i] | x_step[m];
+      end
+    end
+  end
+
+  // Resolve the first boundary against the depth
+  always_comb begin
+    first_literal = x_literal;
+    first_pop = 1'b0;
+    first_rewind = 1'b0;
+    traversal = 1'b0;
+    depth_flag = 1'b0;
+    slash_keep[0] = 1'b0;
+    pushed[0] = 1'b0;
+    if (take[0]) begin
+      if (x_literal) begin
+        slash_keep[0] = x_kind[0] != KIND_EMPTY && !x_end[0];
+      end else if (x_kind[0] == KIND_EMPTY && x_depth >= 5'd2) begin
+        slash_keep[0] = 1'b0;
+      end else if (x_kind[0] == KIND_DOTDOT && x_depth >= 5'd3) begin
+        first_pop = 1'b1;
+      end else if (x_kind[0] == KIND_DOT || x_kind[0] == KIND_DOTDOT) begin
+        traversal = x_kind[0] == KIND_DOTDOT;
+        first_rewind = x_carried;
+      end else if (!x_end[0]) begin
+        slash_keep[0] = 1'b1;
+        if (x_depth < 5'(MAX_DEPTH)) begin
+          pushed[0] = 1'b1;
+        end else begin
+          depth_flag = 1'b1;
+          first_literal = 1'b1;
+        end
+      end
+    end
+    popped[0] = first_pop;
+    later_literal = first_literal;
+  end
+
+  // Resolve the later boundaries, which stay clear of both limits
+  always_comb begin
+    for (int i = 1; i < EVENTS; i++) begin
+      slash_keep[i] = 1'b0;
+      pushed[i] = 1'b0;
+      popped[i] = 1'b0;
+      if (take[i]) begin
+        if (later_literal) begin
+          slash_keep[i] = x_kind[i] != KIND_EMPTY && !x_end[i];
+        end else if (x_kind[i] == KIND_DOTDOT) begin
+          popped[i] = 1'b1;
+        end else if (x_kind[i] == KIND_OTHER && !x_end[i]) begin
+          slash_keep[i] = 1'b1;
+          pushed[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Mark the segments whose bytes fall in this sub-beat
+  always_comb begin
+    for (int i = 0; i <= EVENTS; i++) begin
+      segment_keep[i] = (i == 0 ? x_literal : later_literal) || x_kind[i] == KIND_OTHER || !x_found[i];
+      byte_keep[i] = segment_keep[i] && (take[i] || (x_step[i] && x_exhausted));
+      hold[i] = byte_keep[i] && !x_found[i] && !(i == 0 ? x_literal : later_literal) && !x_eop
+                && (x_trailing_kind == KIND_DOT || x_trailing_kind == KIND_DOTDOT);
+    end
+  end
+
+  // Count the pushes and pops and place the stack indices
+  always_comb begin
+    push_count = '0;
+    pop_count = '0;
+    for (int i = 0; i < EVENTS; i++) begin
+      push_count = push_count + COUNT_BITS'(pushed[i]);
+      pop_count = pop_count + COUNT_BITS'(popped[i]);
+    end
+    push_index = x_depth - 5'(pop_count);
+    rewind = pop_count != '0 || first_rewind;
+    rewind_index = push_index - 5'd1;
+  end
+
+  logic [SLOTS-1:0] keep;
+  logic [EVENTS-1:0][SLOTS-1:0] kept_through;
+  logic [SLOTS-1:0] held;
+
+  // Decide the keep bit of every slot
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      keep[s] = 1'b0;
+      for (int i = 0; i <= EVENTS; i++) begin
+        if (x_slash[s]) begin
+          keep[s] = keep[s] | (x_member[i][s] && i < EVENTS && slash_keep[i % EVENTS]);
+        end else begin
+          keep[s] = keep[s] | (x_member[i][s] && byte_keep[i]);
+        end
+      end
+      keep[s] = keep[s] && x_slot_valid[s];
+    end
+  end
+
+  // Mark the kept slots up to each boundary of the window, and the held dots
+  always_comb begin
+    for (int i = 0; i < EVENTS; i++) begin
+      kept_through[i] = keep & x_member[0];
+      for (int j = 1; j <= i; j++) begin
+        kept_through[i] = kept_through[i] | (keep & x_member[j]);
+      end
+    end
+    held = '0;
+    for (int i = 0; i <= EVENTS; i++) begin
+      held = held | (x_member[i] & {SLOTS{hold[i]}});
+    end
+    held = held & keep;
+  end
 
   logic part_valid;
+  logic part_load;
   logic part_gclk;
   logic [5:0] part_ctx;
   logic part_sop;
   logic part_eop;
   logic [7:0] part_flags;
-  logic [SLOTS-1:0] part_slot_valid;
   logic [SLOTS-1:0][7:0] part_slot_data;
-  logic [SLOTS-1:0] part_slash;
-  logic [EVENTS:0][SLOTS-1:0] part_member;
-  logic [EVENTS-1:0] part_slash_keep;
-  logic [EVENTS:0] part_byte_keep;
-  logic [EVENTS:0] part_hold;
+  logic [SLOTS-1:0] part_keep;
+  logic [EVENTS-1:0][SLOTS-1:0] part_kept_through;
+  logic [SLOTS-1:0] part_held;
   logic [EVENTS-1:0] part_pushed;
   logic [COUNT_BITS-1:0] part_push_count;
   logic [4:0] part_push_index;
   logic part_rewind;
   logic [4:0] part_rewind_index;
-  logic [SLOTS-1:0] in_half;
 
   logic output_ready;
   logic output_load;
 
   assign part_ready = !part_valid || output_ready;
-
-  // Select the slots of the current half
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      in_half[s] = !hold_has_cap || ((s >= RAW_FIRST_SLOT) == second_half);
-    end
-  end
+  assign part_load = x_valid && part_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       part_valid <= 1'b0;
-    end else if (advance) begin
-      part_valid <= 1'b1;
-    end else if (output_ready) begin
-      part_valid <= 1'b0;
+    end else if (part_ready) begin
+      part_valid <= x_valid;
     end
   end
 
   urc_clock_gate u_part_gate (
     .clk(clk),
-    .enable(advance | reset),
+    .enable(part_load | reset),
     .test_enable(test_mode),
     .gclk(part_gclk)
   );
 
   always_ff @(posedge part_gclk) begin
-    part_ctx <= hold_ctx;
-    part_sop <= clean_start;
-    part_eop <= hold_eop && beat_done;
-    part_flags <= hold_flags | (8'(chain_traversal[EVENTS]) << FLAG_TRAVERSAL) | (8'(chain_depth_flag[EVENTS]) << FLAG_DEPTH);
-    part_slot_valid <= hold_slot_valid & in_half;
-    part_slot_data <= hold_slot_data;
-    part_slash <= hold_boundary[SLOTS-1:0];
-    part_member <= member;
-    part_slash_keep <= slash_keep;
-    part_byte_keep <= byte_keep;
-    part_hold <= hold;
+    part_ctx <= x_ctx;
+    part_sop <= x_sop;
+    part_eop <= x_last;
+    part_flags <= x_flags | (8'(traversal) << FLAG_TRAVERSAL) | (8'(depth_flag) << FLAG_DEPTH);
+    part_slot_data <= x_slot_data;
+    part_keep <= keep;
+    part_kept_through <= kept_through;
+    part_held <= held;
     part_pushed <= pushed;
-    part_push_count <= chain_pushes[EVENTS];
+    part_push_count <= push_count;
     part_push_index <= push_index;
-    part_rewind <= chain_rewind[EVENTS];
-    part_rewind_index <= chain_rewind_index[EVENTS];
+    part_rewind <= rewind;
+    part_rewind_index <= rewind_index;
   end
 
   // ---------------------------------------------------------------------------
-  // Keep bits and push offsets
+  // Keep counts and push offsets
 
-  logic [SLOTS-1:0] keep;
-  logic [EVENTS-1:0][SLOTS-1:0] kept_through;
   logic [EVENTS-1:0][5:0] kept_through_count;
   logic [5:0] keep_count;
   logic [EVENTS-1:0][COUNT_BITS-1:0] pushes_before;
   logic [EVENTS-1:0][5:0] push_offset;
+  logic [1:0] hold_dots;
 
   // Count the ones of a slot vector with an adder tree
   function automatic logic [5:0] count_ones(input logic [SLOTS-1:0] bits);
@@ -555,45 +1112,16 @@ module urc_segment
     return sum[0];
   endfunction
 
-  // Decide the keep bit of every slot
+  // Count the kept slots, in all and up to each boundary
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      keep[s] = 1'b0;
-      for (int i = 0; i <= EVENTS; i++) begin
-        if (part_slash[s]) begin
-          keep[s] = keep[s] | (part_member[i][s] && i < EVENTS && part_slash_keep[i % EVENTS]);
-        end else begin
-          keep[s] = keep[s] | (part_member[i][s] && part_byte_keep[i]);
-        end
-      end
-      keep[s] = keep[s] && part_slot_valid[s];
+    keep_count = count_ones(part_keep);
+    for (int i = 0; i < EVENTS; i++) begin
+      kept_through_count[i] = count_ones(part_kept_through[i]);
     end
   end
-
-  logic [SLOTS-1:0] held;
-  logic [1:0] hold_dots;
 
   // Count the held dots, at most two, from the parity and any of them
-  always_comb begin
-    held = '0;
-    for (int i = 0; i <= EVENTS; i++) begin
-      held = held | (part_member[i] & {SLOTS{part_hold[i]}});
-    end
-    held = held & keep;
-    hold_dots = {(|held) && !(^held), ^held};
-  end
-
-  // Count kept slots up to each boundary of the window
-  always_comb begin
-    keep_count = count_ones(keep);
-    for (int i = 0; i < EVENTS; i++) begin
-      kept_through[i] = keep & part_member[0];
-      for (int j = 1; j <= i; j++) begin
-        kept_through[i] = kept_through[i] | (keep & part_member[j]);
-      end
-      kept_through_count[i] = count_ones(kept_through[i]);
-    end
-  end
+  assign hold_dots = {(|part_held) && !(^part_held), ^part_held};
 
   // Gather the offsets of the pushed slashes
   always_comb begin
@@ -645,7 +1173,7 @@ module urc_segment
     m_sop <= part_sop;
     m_eop <= part_eop;
     m_flags <= part_flags;
-    m_slot_keep <= keep;
+    m_slot_keep <= part_keep;
     m_slot_data <= part_slot_data;
     m_keep_count <= keep_count;
     m_rewind <= part_rewind;
@@ -656,6 +1184,6 @@ module urc_segment
     m_hold_dots <= hold_dots;
   end
 
-  assign idle = !hold_valid && !part_valid && !m_valid;
+  assign idle = !hold_valid && !list_valid && !tab_valid && !x_valid && !part_valid && !m_valid;
 
 endmodule
