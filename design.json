@@ -68,7 +68,8 @@
       "+test=registers",
       "+test=resets",
       "+test=reset_lengths",
-      "+test=keepalive"
+      "+test=keepalive",
+      "+test=interlock"
     ]
   },
   "spec": "doc/interface.rst",

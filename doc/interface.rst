@@ -343,14 +343,14 @@ Anomaly flags
 Throughput and latency
 ----------------------
 
-One ingress beat is taken per cycle while the lane is not stalled. A beat whose bytes end more
-than ``EVENTS_PER_CYCLE`` segments (4 in this build), or that grows beyond 32 bytes through bytes
-held from the beat before, or in which a ``..`` segment, or a ``.`` segment begun in an earlier beat, ends after a byte
-written from the same beat, or that brings the segment depth near 2 or 24,
-takes further cycles in the segment stage and stalls the ingress. A beat of a context other than
-the active one, while the active URI is still open, waits until the lane has drained its pipeline,
-parked one flow and loaded the other. A rewind to the inside of a word that has left the lane's registers
-costs up to 3 cycles.
+One ingress beat is taken per cycle while the lane is not stalled. A beat takes further cycles
+in the segment stage, and stalls the ingress, when it ends more than ``EVENTS_PER_CYCLE``
+segments (2 in this build), when it grows beyond 32 bytes through bytes held from the beat
+before, when a ``..`` segment, or a ``.`` segment begun in an earlier beat, ends after a byte
+written from the same beat, or when it brings the segment depth near 2 or 24. A beat of a context
+other than the active one, while the active URI is still open, waits until the lane has drained
+its pipeline, parked one flow and loaded the other. A rewind to the inside of a word that has
+left the lane's registers costs up to 3 cycles.
 
 Back-to-back 256-byte URIs, each of 8 full beats with at most ``EVENTS_PER_CYCLE`` segment ends
 per beat and no dot segments, take at most 18 cycles each between their egress end marks, both

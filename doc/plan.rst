@@ -147,7 +147,11 @@ or 24 falls back to one boundary a cycle under the exact rules, so only its cycl
 The last two registers resolve the keep bits and count the kept bytes and push offsets.
 
 ``EVENTS_PER_CYCLE`` is the sizing parameter, with an accepted range of 2 to 6. It sets the
-width of the tables and the number of stack write ports.
+width of the tables and the number of stack write ports. Synthesis gave 55,893 cells at 2 and
+59,097 at 4, so the lane is built with 2, the setting nearest the planned 50,000 cells. The lane
+is about 6,000 cells over that plan at every setting, mostly in the segment stage, whose tables
+and extra registers were needed to meet 1.0 GHz. The workload still meets its bound at 2
+(15 cycles a URI, against 11 at 4).
 
 Pop and rewind
 ~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@
 module urc_lane
   import urc_pkg::*;
 #(
-  parameter int EVENTS_PER_CYCLE = 4
+  parameter int EVENTS_PER_CYCLE = 2
 ) (
   input  logic clk,
   input  logic ctrl_clk,

@@ -1219,6 +1219,20 @@ module urc_lane_tb;
     run_case("overflow", 1, 15000);
   endtask
 
+  // Hold the egress so that writes wait on busy contexts while flows switch
+  task automatic run_interlock();
+    watchdog_cycles = 20000;
+    start_bench();
+    ready_mode = READY_LOW;
+    fork
+      begin
+        repeat (600) @(posedge clk);
+        ready_mode = READY_HIGH;
+      end
+    join_none
+    run_case("interlock", 1, 15000);
+  endtask
+
   // Read a list of registers with arvalid held high between them
   logic [11:0] burst_addresses [8];
   logic [31:0] burst_expected [8];
@@ -2108,6 +2122,7 @@ module urc_lane_tb;
       "resets": selected = 6;
       "reset_lengths": selected = 7;
       "keepalive": selected = 8;
+      "interlock": selected = 9;
       default: begin
         error($sformatf("unknown test %s", test_name));
         finish_bench();
@@ -2136,6 +2151,12 @@ module urc_lane_tb;
   initial begin
     wait (selected == 3);
     run_backpressure();
+    finish_bench();
+  end
+
+  initial begin
+    wait (selected == 9);
+    run_interlock();
     finish_bench();
   end
 

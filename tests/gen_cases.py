@@ -404,6 +404,20 @@ def directed_case():
     send(DEPTH_PREFIX_23 + b"/../y")
     send(DEPTH_PREFIX + b"/x//./y/..")
 
+    # Move the depth around 2 and 24 with dense dot segments, cut at every position
+    shallow = b"/../a/../../b/./c/..//d/e/../../f/.."
+    deep = DEPTH_PREFIX_23[:-4] + b"/a/b/../../c/d/e/../f/g/../../h/."
+    for raw in (shallow, deep):
+        for position in range(max(0, len(raw) - 40), len(raw) + 1):
+            send(raw, [position])
+        send(raw, list(range(3, len(raw), 3)))
+
+    # Leave dots speculatively at the end of a beat beyond offset 511
+    for raw in (b"/" + b"a" * 509 + b"/..", b"/" + b"a" * 510 + b"/.", b"/" + b"a" * 510 + b"/./x",
+                b"/" + b"a" * 509 + b"/../x", b"/" + b"a" * 510 + b"/..x", b"/" + b"a" * 510 + b"/..."):
+        for position in range(len(raw) - 4, len(raw) + 1):
+            send(raw, [position])
+
     # Send dot-only URIs, alone and with empty beats around them
     for raw in DOT_URIS:
         send(raw)
@@ -487,6 +501,37 @@ def overflow_case():
     case.write(CASES_DIR)
 
 
+def interlock_case():
+    case = Case("interlock", seed=7)
+
+    # Open context 9, then queue a long URI on context 5 that the stalled egress holds
+    case.beat(9, 1, 0, b"/nine/" + pattern_bytes(20))
+    case.uri(5, b"/" + pattern_bytes(511, 3))
+
+    # Start a new URI on context 5 and raise a flag in a beat the write stage must hold
+    second = [b"/" + pattern_bytes(31, 4)] + [pattern_bytes(32, 5 + index) for index in range(4)]
+    second.append(b"x%zz" + pattern_bytes(28, 9))
+    for index, chunk in enumerate(second):
+        case.beat(5, index == 0, 0, chunk)
+
+    # Switch to context 9 while context 5 waits, then finish both
+    case.beat(9, 0, 0, pattern_bytes(30, 11) + b"%c")
+    case.beat(5, 0, 1, b"/end")
+    case.beat(9, 0, 1, b"0%ae%ae/x")
+
+    # Repeat with a tail fetch pending and a rewind at the switch
+    case.beat(12, 1, 0, b"/twelve/a")
+    case.uri(7, b"/" + pattern_bytes(400, 6))
+    case.beat(7, 1, 0, b"/" + pattern_bytes(30, 2) + b"/")
+    for index in range(4):
+        case.beat(7, 0, 0, pattern_bytes(28, index) + b"/%u4")
+    case.beat(7, 0, 0, b"e2d/../%2541")
+    case.beat(12, 0, 0, b"b/../c\\d")
+    case.beat(7, 0, 1, b"/y/..")
+    case.beat(12, 0, 1, b"%2")
+    case.write(CASES_DIR)
+
+
 def subst_case():
     case = Case("subst", seed=6, subst=0xC0)
     for ctx, raw in enumerate([b"/%u00e9x", b"/%u00e9\xae/y", b"/\xe0\x9f\xbfz", b"/%U263A%ae",
@@ -502,6 +547,7 @@ CASES = {
     "backpressure": backpressure_case,
     "overflow": overflow_case,
     "subst": subst_case,
+    "interlock": interlock_case,
 }
 
 

@@ -1,0 +1,73 @@
+# urc_lane
+
+`urc_lane` is the URI canonicalizer lane of an intrusion-prevention content processor. It takes
+the URI bytes of up to 64 suspended flows from the HTTP parser on a 256-bit valid/ready stream,
+decodes escapes and overlong UTF-8, folds case, collapses slashes, removes `.` and `..`
+segments against a 24-entry stack for each flow, and writes the surviving bytes into a 32 KB
+buffer of 16 SRAM banks. When a URI ends, its normalized bytes stream to the pattern matcher
+with anomaly flags. The lane is a long, narrow strip between the parser cluster (north) and the
+matcher array (south), implemented flat in ASAP7 at 1.0 GHz with 19 SRAM macros and about 49,000
+standard cells.
+
+![Placed lane](runs/layout.png)
+
+**Status: not signed off.** The RTL, testbench, constraints and flow through placement are
+complete at full size. Placed timing at SS still misses 1.0 GHz in the segment stage. No run
+has reached `SIGNOFF PASS`.
+
+## Targets and results
+
+| Target | Specification | Result | Run, commit |
+|---|---|---|---|
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS -388 ps after placement, ideal clocks | place-1, 99d50dd |
+| Control clock | 500 MHz, derived 2:1 | AXI paths about +350 ps after placement | place-1, 99d50dd |
+| Throughput | back-to-back 256-byte URIs at most 18 cycles each | 11 cycles (`bench_uri_cycles`) | signoff bench, b8ca89b |
+| Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles by design; equal from end mark to first beat for URIs of 1 to 16 beats | `test=keepalive`, b8ca89b |
+| Cells | about 50,000 at `EVENTS_PER_CYCLE` = 4 | 49,190 after synthesis | place-1, 99d50dd |
+| Outline | about 4:1, 47% at RTL freeze | core 412.128 x 103.680 um (3.97:1), 46.6% at floorplan | place-1, 99d50dd |
+| Vt mix | SLVT at most 35% of cells | 0% after synthesis | place-1, 99d50dd |
+| Signal layers | M1 to M7, M8 and M9 power | set in the flow, held by `scripts/check_floorplan.py` | place-1, 99d50dd |
+| Static IR drop | within 3% per rail | not run yet | |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass, pass, pass (two survivors answered) | signoff, 42e64c8 |
+
+Figures that involve the SRAM macros rest on their typical-only timing views and are estimates.
+
+## Using the repository
+
+You need the installed tools: `signoff` (the project's sign-off command), Yosys with
+`read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout and Python 3. The ASAP7
+platform is read in place from `$FLOW_HOME/platforms/asap7`.
+
+The test command, which CI runs on every landing through `.ci/run`, is:
+
+```
+make ci
+```
+
+It runs the model's unit tests, `signoff run signoff/urc_lane.toml --only lock,design,bench,mutants`,
+the flow through placement, `signoff run --early` on the placed database, and the floorplan check.
+
+| Command | What it does |
+|---|---|
+| `make synth floorplan pdn place` | the flow stages, each with a checkpoint in `build/urc_lane/` |
+| `make cases` | regenerates `tests/cases/` from the reference model |
+| `make model-test` | the reference model's unit tests |
+| `make bench` | the testbench, coverage and mutants through `signoff` |
+| `scripts/xcheck.sh` | four-state reset check of the synthesized netlist in Icarus |
+
+`build/` is a link to a folder of your choice outside the checkout.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `urc_lane` |
+| `tb/` | the self-checking testbench and the SRAM models |
+| `model/` | the reference model in Python |
+| `tests/` | the model's tests and the generator of the bench cases |
+| `constraints/` | `func.sdc` and `shift.sdc` |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, the locked limits and open items |
+| `doc/` | [plan](doc/plan.rst), [interface](doc/interface.rst), [integration](doc/integration.rst), [design review](doc/design_review.rst) |
+| `runs/` | the run table and records |
