@@ -14,6 +14,7 @@
     "rtl/urc_segment.sv",
     "rtl/urc_resolve.sv",
     "rtl/urc_pack.sv",
+    "rtl/urc_skid.sv",
     "rtl/urc_rotate.sv",
     "rtl/urc_banks.sv",
     "rtl/urc_readout_fifo.sv",

@@ -368,6 +368,37 @@ module urc_lane
     .idle(pack_idle)
   );
 
+  // Decouple the write stage's ready from the pipeline
+  localparam int WRITE_BEAT_BITS = 6 + 1 + 1 + 8 + 6 + 256 + OFFSET_BITS + 2;
+
+  logic write_valid;
+  logic write_ready;
+  logic [5:0] write_beat_ctx;
+  logic write_beat_sop;
+  logic write_beat_eop;
+  logic [7:0] write_beat_flags;
+  logic [5:0] write_beat_count;
+  logic [255:0] write_beat_data;
+  logic [OFFSET_BITS-1:0] write_beat_base;
+  logic [1:0] write_beat_hold_dots;
+  logic skid_idle;
+
+  urc_skid #(
+    .WIDTH(WRITE_BEAT_BITS)
+  ) u_write_skid (
+    .clk(clk),
+    .reset(reset),
+    .test_mode(test_mode),
+    .s_valid(pack_valid),
+    .s_ready(pack_ready),
+    .s_data({pack_ctx, pack_sop, pack_eop, pack_flags, pack_count, pack_data, pack_base, pack_hold_dots}),
+    .m_valid(write_valid),
+    .m_ready(write_ready),
+    .m_data({write_beat_ctx, write_beat_sop, write_beat_eop, write_beat_flags, write_beat_count, write_beat_data,
+             write_beat_base, write_beat_hold_dots}),
+    .idle(skid_idle)
+  );
+
   // Rotate and bank requests
   logic [15:0] write_mask;
   logic [5:0] write_ctx;
@@ -394,16 +425,16 @@ module urc_lane
     .clk(clk),
     .reset(reset),
     .test_mode(test_mode),
-    .s_valid(pack_valid),
-    .s_ready(pack_ready),
-    .s_ctx(pack_ctx),
-    .s_sop(pack_sop),
-    .s_eop(pack_eop),
-    .s_flags(pack_flags),
-    .s_count(pack_count),
-    .s_data(pack_data),
-    .s_base(pack_base),
-    .s_hold_dots(pack_hold_dots),
+    .s_valid(write_valid),
+    .s_ready(write_ready),
+    .s_ctx(write_beat_ctx),
+    .s_sop(write_beat_sop),
+    .s_eop(write_beat_eop),
+    .s_flags(write_beat_flags),
+    .s_count(write_beat_count),
+    .s_data(write_beat_data),
+    .s_base(write_beat_base),
+    .s_hold_dots(write_beat_hold_dots),
     .write_mask(write_mask),
     .write_ctx(write_ctx),
     .write_first_bank(write_first_bank),
@@ -492,7 +523,7 @@ module urc_lane
   // Context store
   logic pipe_idle;
 
-  assign pipe_idle = decode_idle && segment_idle && resolve_idle && pack_idle && rotate_idle;
+  assign pipe_idle = decode_idle && segment_idle && resolve_idle && pack_idle && skid_idle && rotate_idle;
 
   urc_context u_context (
     .clk(clk),
