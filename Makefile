@@ -5,7 +5,7 @@ CONFIG := signoff/urc_lane.toml
 THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: all ci cases model-test bench early check-floorplan signoff clean
+.PHONY: all ci cases model-test bench early check-floorplan place-png signoff clean
 
 all: place
 
@@ -31,6 +31,11 @@ check-floorplan: place
 
 # what CI runs on every landing
 ci: model-test bench place early check-floorplan
+
+# picture of the placed strip, committed as runs/layout.png
+place-png: place
+	openroad -exit -no_init <(echo "read_db build/urc_lane/4_place.odb; write_def build/urc_lane/4_place.def")
+	$$PYTHON_EXE scripts/place_png.py build/urc_lane/4_place.def build/urc_lane/place.png
 
 clean:
 	rm -rf build/urc_lane build/signoff

@@ -28,3 +28,23 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - not run
      - 7,800 (48.5% with macros)
      - :doc:`place-1`
+   * - place-2
+     - f65df6e
+     - placement with setup repair, ideal clocks
+     - -117.9
+     - -10,685
+     - -18.5 (placement only)
+     - not run
+     - not run
+     - 8,505 (48.1% with macros)
+     - :doc:`place-2`
+   * - place-3
+     - f6ff622
+     - placement with setup repair, ideal clocks
+     - -1.6
+     - -1.6
+     - -18.7 (placement only)
+     - not run
+     - not run
+     - 8,719 (47.2% with macros)
+     - :doc:`place-3`

@@ -6,29 +6,35 @@ decodes escapes and overlong UTF-8, folds case, collapses slashes, removes `.` a
 segments against a 24-entry stack for each flow, and writes the surviving bytes into a 32 KB
 buffer of 16 SRAM banks. When a URI ends, its normalized bytes stream to the pattern matcher
 with anomaly flags. The lane is a long, narrow strip between the parser cluster (north) and the
-matcher array (south), implemented flat in ASAP7 at 1.0 GHz with 19 SRAM macros and about 49,000
+matcher array (south), implemented flat in ASAP7 at 1.0 GHz with 19 SRAM macros and about 58,000
 standard cells.
 
-![Placed lane](runs/layout.png)
+![Placed lane, run place-3](runs/layout.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and flow through placement are
-complete at full size. Placed timing at SS still misses 1.0 GHz in the segment stage. No run
-has reached `SIGNOFF PASS`.
+complete at full size, and placed timing at SS is within 2 ps of 1.0 GHz. Clock tree, routing
+and GDS are not done yet, and no run has reached `SIGNOFF PASS`.
 
 ## Targets and results
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS -388 ps after placement, ideal clocks | place-1, 99d50dd |
-| Control clock | 500 MHz, derived 2:1 | AXI paths about +350 ps after placement | place-1, 99d50dd |
-| Throughput | back-to-back 256-byte URIs at most 18 cycles each | 11 cycles (`bench_uri_cycles`) | signoff bench, b8ca89b |
-| Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles by design; equal from end mark to first beat for URIs of 1 to 16 beats | `test=keepalive`, b8ca89b |
-| Cells | about 50,000 at `EVENTS_PER_CYCLE` = 4 | 49,190 after synthesis | place-1, 99d50dd |
-| Outline | about 4:1, 47% at RTL freeze | core 412.128 x 103.680 um (3.97:1), 46.6% at floorplan | place-1, 99d50dd |
-| Vt mix | SLVT at most 35% of cells | 0% after synthesis | place-1, 99d50dd |
-| Signal layers | M1 to M7, M8 and M9 power | set in the flow, held by `scripts/check_floorplan.py` | place-1, 99d50dd |
-| Static IR drop | within 3% per rail | not run yet | |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass, pass, pass (two survivors answered) | signoff, 42e64c8 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS -1.6 ps, TNS -1.6 ps after placement with ideal clocks; clock tree and routing not run | place-3, f6ff622 |
+| Control clock | 500 MHz, derived 2:1 | met after placement (no `ctrl_clk` path among the failing ones) | place-3, f6ff622 |
+| Hold | 8 ps at FF | -18.7 ps before any hold repair | place-3, f6ff622 |
+| Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles (`bench_uri_cycles`) | signoff bench, f6ff622 |
+| Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles by design; from end mark to first beat equal for URIs of 1 to 16 beats | `test=keepalive`, f6ff622 |
+| Cells | about 50,000, `EVENTS_PER_CYCLE` set within 2 to 6 to come nearest | 57,580 at 2 (55,893 before the write skid; 59,097 at 4) | place-3, f6ff622 |
+| Outline | about 4:1, 47% | core 425.088 x 108.000 um (3.94:1), 46.2% at floorplan; not frozen yet | place-3, f6ff622 |
+| Vt mix | SLVT at most 35% of cells | 0% | place-3, f6ff622 |
+| Signal layers | M1 to M7, M8 and M9 power | held by `scripts/check_floorplan.py` | place-3, f6ff622 |
+| Static IR drop | within 3% per rail | not run | |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | pass; pass; 26 of 30 and 18 of 20 | signoff, f6ff622 |
+| Scan | full scan, 8 chains | scripted in `flow/scan.tcl`, not yet in the flow run | |
+
+The cell count is above the planned 50,000 at every setting of `EVENTS_PER_CYCLE`. The segment
+stage took about 20,000 cells to meet 1.0 GHz (see `runs/place-2.rst`), and nothing was cut to
+reach the plan's figure.
 
 Figures that involve the SRAM macros rest on their typical-only timing views and are estimates.
 
@@ -54,6 +60,7 @@ the flow through placement, `signoff run --early` on the placed database, and th
 | `make model-test` | the reference model's unit tests |
 | `make bench` | the testbench, coverage and mutants through `signoff` |
 | `scripts/xcheck.sh` | four-state reset check of the synthesized netlist in Icarus |
+| `make place-png` | the placement picture |
 
 `build/` is a link to a folder of your choice outside the checkout.
 
