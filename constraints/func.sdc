@@ -13,6 +13,12 @@ create_generated_clock -name ctrl_clk -source [get_ports clk] -divide_by 2 [get_
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Crossings take the 10 ps that the clock generator may skew clk against ctrl_clk at the pins, on top of 30 and 8 ps.
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks ctrl_clk] -setup 40
+set_clock_uncertainty -from [get_clocks ctrl_clk] -to [get_clocks clk] -setup 40
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks ctrl_clk] -hold 18
+set_clock_uncertainty -from [get_clocks ctrl_clk] -to [get_clocks clk] -hold 18
+
 # Scan is off in functional mode.
 set_case_analysis 0 [get_ports scan_en]
 # Test mode is off, so the reset synchronizers and clock gates work normally.

@@ -20,20 +20,23 @@ the plan. Bench runs are named by their ``+test`` argument.
        the 18-cycle bound.
      - serious
      - A new URI may start on a busy context. Its writes trail the read-out word by word.
-     - ``test=workload`` (same-context part, ``bench_uri_cycles``), ``test=keepalive``
+     - ``test=workload`` (same-context part, ``bench_uri_cycles``), ``test=keepalive``,
+       ``test=interlock``
    * - R2
      - The kit's bank model ORs writes and starts unknown, so a rewritten word reads back wrong.
      - serious
      - Own replace-on-write models of all three macros, with ``rd_out`` unknown after a cycle
        without a read.
-     - ``test=directed`` and ``test=keepalive`` on RTL and both netlists (gate simulation)
+     - ``test=directed`` and ``test=keepalive`` on RTL; gate simulation of the netlists not run
+       yet
    * - R3
      - After a reset nothing says which contexts are open, and a continuation beat loads stale
        or unknown state.
      - serious
      - Open and busy vectors in flops, cleared by ``rst_n``. A continuation beat for a context
        that is not open is dropped with no macro access.
-     - ``test=resets`` (core reset in mid-URI, then a continuation beat), four-state simulation
+     - ``test=resets`` (core reset in mid-URI, then a continuation beat),
+       ``scripts/xcheck.sh``
    * - R4
      - With 9-bit offsets, ``/`` + 520 ``a`` + ``/b/../c`` rewinds into the start of the URI.
      - serious
@@ -48,7 +51,7 @@ the plan. Bench runs are named by their ``+test`` argument.
      - Registers behind a clock gate whose enable is 0 in reset never reset.
      - serious
      - Every clock gate is open while its domain's reset is asserted.
-     - four-state simulation, ``test=resets`` (control reset alone, then a register read)
+     - ``scripts/xcheck.sh``, ``test=resets`` (control reset alone, then a register read)
    * - R7
      - A full beat after held bytes (``%25`` then ``off/``, ``E0`` then ``A4 B8``) must emit 33
        or 34 bytes.
@@ -79,7 +82,8 @@ the plan. Bench runs are named by their ``+test`` argument.
      - If ``ctrl_clk`` were divided in test, its chains would see half the shifts.
      - minor
      - Both clocks run at 10 ns in shift.
-     - ``constraints/shift.sdc``, scan shift simulation (not yet run)
+     - ``constraints/shift.sdc``; ``scripts/scan_shift.sh`` passed on a trial placement with
+       scan, not yet on the flow's own netlist
    * - S1
      - A third URI on a busy context overwrites a completed URI that waits for read-out.
      - serious
@@ -113,4 +117,5 @@ the plan. Bench runs are named by their ``+test`` argument.
      - minor
      - A maximum pin skew is stated in :doc:`integration` and applied to the crossings in
        ``constraints/func.sdc``.
-     - setup and hold of the crossings in the ``func`` mode
+     - ``constraints/func.sdc`` (10 ps more uncertainty on paths between the clocks); timed
+       after placement, not yet after the clock tree

@@ -7,6 +7,10 @@ link_design $::env(DESIGN_TOP)
 set_platform_dont_use
 read_constraints $::env(SDC_FILE)
 
+# Swap flops for scan flops, so that the outline counts their area
+source $::env(FLOW_DIR)/scan.tcl
+scan_swap_flops
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -202,10 +206,12 @@ tapcell \
     -row_min_width $channel_limit
 
 # Place pins along one edge in the given order
-# Pins alternate between the two layers and are spaced evenly from start to end.
+# Pins alternate between the two layers and are spaced evenly from start to end. Each pin runs into the die along
+# its layer's direction, or the router finds no access point on it.
 proc place_edge {pins edge layers start end} {
     global block dbu core_x0 core_y0 core_x1 core_y1 margin
     set count [llength $pins]
+    set size [expr {$edge eq "west" ? {0.4 0.032} : {0.032 0.4}}]
     set step [expr {($end - $start) / double(max($count - 1, 1))}]
     set die [$block getDieArea]
     for {set i 0} {$i < $count} {incr i} {
@@ -216,7 +222,7 @@ proc place_edge {pins edge layers start end} {
             south { set location [list $offset 0] }
             west { set location [list 0 $offset] }
         }
-        place_pin -pin_name [lindex $pins $i] -layer $layer -location $location -pin_size {0.032 0.4} -force_to_die_boundary
+        place_pin -pin_name [lindex $pins $i] -layer $layer -location $location -pin_size $size -force_to_die_boundary
     }
     puts "  $edge: $count pins on $layers from $start to $end um"
 }

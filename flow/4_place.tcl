@@ -23,15 +23,29 @@ check_macros
 # Place globally, driven by timing
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# Stitch the scan chains by location
+source $::env(FLOW_DIR)/scan.tcl
+scan_stitch_chains $::env(BUILD_DIR)/scan_chains.txt
+
 # Give every constant load its own tie cell
 # Synthesis ties all constants to one cell per polarity, whose net no buffer repair touches.
 foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
     repair_tie_fanout -separation 1 $tie
 }
 
+# Buffer every switching port, the test ports too
+# Case analysis holds scan_en and test_mode constant, so buffer_ports and repair_design would skip them and leave one
+# port driving every clock gate's SE pin. Lift it for this step only.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout, and long wires
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Repair setup
+repair_timing -setup -skip_last_gasp
 
 # Legalize
 detailed_placement
@@ -45,32 +59,10 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-# Report timing at SS, with placement parasitics
+# Report timing and utilization with placement parasitics
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -group_path_count 3 -digits 1
-report_wns -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stage_timing 4_place
 report_design_area
-
-# Report utilization of cells and macros over the core
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-puts [format "Utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-    [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+report_utilization 4_place
 
 write_db $::env(BUILD_DIR)/4_place.odb

@@ -1,4 +1,4 @@
-# Flow through placement, included by the top Makefile
+# Flow from synthesis to GDS, included by the top Makefile
 
 THREADS ?= 4
 DESIGN_TOP ?= urc_lane
@@ -29,14 +29,22 @@ export THREADS DESIGN_TOP FLOW_DIR BUILD_DIR SDC_FILE RTL_FILES SYNTH_VT SYNTH_C
 export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CONTROL_BAND CONTEXT_BAND SOUTH_BAND
 export PIN_SPAN_START PIN_SPAN_END PLACE_DENSITY
 
+PYTHON_EXE ?= python3
+
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth floorplan pdn place FORCE
+.PHONY: synth floorplan pdn place cts grt route final gds layout-png FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
+cts: $(BUILD_DIR)/5_1_cts.odb
+grt: $(BUILD_DIR)/5_2_grt.odb
+route: $(BUILD_DIR)/5_3_route.odb
+final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+layout-png: $(BUILD_DIR)/layout.png
 
 # Rewrite a stage's stamp only when the content of its inputs or settings changes,
 # so that a touched but unchanged file rebuilds nothing.
@@ -50,13 +58,25 @@ $(BUILD_DIR)/1_synth.stamp: FORCE
 	$(call content_stamp,$(RTL_FILES) $(FLOW_DIR)/1_synth.tcl,$(DESIGN_TOP) $(SYNTH_VT) $(SYNTH_CLOCK_PS))
 
 $(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
-	$(call content_stamp,$(BUILD_DIR)/1_synth.v $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/2_floorplan.tcl $(SDC_FILE),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_WIDTH) $(CORE_HEIGHT) $(CONTROL_BAND) $(CONTEXT_BAND) $(SOUTH_BAND) $(PIN_SPAN_START) $(PIN_SPAN_END))
+	$(call content_stamp,$(BUILD_DIR)/1_synth.v $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/2_floorplan.tcl $(FLOW_DIR)/scan.tcl $(SDC_FILE),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_WIDTH) $(CORE_HEIGHT) $(CONTROL_BAND) $(CONTEXT_BAND) $(SOUTH_BAND) $(PIN_SPAN_START) $(PIN_SPAN_END))
 
 $(BUILD_DIR)/3_pdn.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/3_pdn.tcl,)
 
 $(BUILD_DIR)/4_place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/3_pdn.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/4_place.tcl $(SDC_FILE),$(PLACE_DENSITY))
+	$(call content_stamp,$(BUILD_DIR)/3_pdn.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/4_place.tcl $(FLOW_DIR)/scan.tcl $(SDC_FILE),$(PLACE_DENSITY))
+
+$(BUILD_DIR)/5_1_cts.stamp: $(BUILD_DIR)/4_place.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/4_place.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/5_1_cts.tcl scripts/clock_balance.tcl $(SDC_FILE),)
+
+$(BUILD_DIR)/5_2_grt.stamp: $(BUILD_DIR)/5_1_cts.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/5_1_cts.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/5_2_grt.tcl $(SDC_FILE),)
+
+$(BUILD_DIR)/5_3_route.stamp: $(BUILD_DIR)/5_2_grt.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/5_2_grt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/5_3_route.tcl,)
+
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_3_route.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/5_3_route.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/6_final.tcl $(SDC_FILE),)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	@mkdir -p $(BUILD_DIR)/tmp
@@ -71,3 +91,22 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.stamp
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/4_place.log $(FLOW_DIR)/4_place.tcl
+
+$(BUILD_DIR)/5_1_cts.odb: $(BUILD_DIR)/5_1_cts.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/5_1_cts.log $(FLOW_DIR)/5_1_cts.tcl
+
+$(BUILD_DIR)/5_2_grt.odb: $(BUILD_DIR)/5_2_grt.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/5_2_grt.log $(FLOW_DIR)/5_2_grt.tcl
+
+$(BUILD_DIR)/5_3_route.odb: $(BUILD_DIR)/5_3_route.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/5_3_route.log $(FLOW_DIR)/5_3_route.tcl
+
+# The final stage writes the DEF and netlist beside its database
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/6_final.log $(FLOW_DIR)/6_final.tcl
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/6_gds.py
+	set -o pipefail; $(PYTHON_EXE) $(FLOW_DIR)/6_gds.py $(BUILD_DIR)/6_final.def $@ 2>&1 | tee $(BUILD_DIR)/6_gds.log
+
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/6_final.gds scripts/layout_png.py
+	$(PYTHON_EXE) scripts/layout_png.py $< $@

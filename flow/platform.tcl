@@ -6,16 +6,21 @@ set macros {fakeram_256x64 fakeram7_64x256 fakeram7_64x28}
 
 source $platform_dir/liberty_suppressions.tcl
 
-# Read the slow-corner Liberty, standard cells first for ps and fF
-foreach vt {LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+# Read the slow and fast Liberty, standard cells first for ps and fF
+# Setup is judged at slow and hold at both, so every stage repairs against both corners.
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach vt {LVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+        }
+        read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
     }
-    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
-}
-read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz]
-foreach macro $macros {
-    read_liberty $lib_dir/$macro.lib
+    read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib.gz]
+    # The macros have a typical view only, which serves both corners under the SDC's 10% derate.
+    foreach macro $macros {
+        read_liberty -corner $corner $lib_dir/$macro.lib
+    }
 }
 
 # Keep repair to LVT once the design is linked
@@ -127,4 +132,51 @@ proc check_supply_pins {} {
         error "$open supply pins unconnected"
     }
     puts "Every supply pin is connected"
+}
+
+# Report setup at slow and hold at fast, with the worst paths in the reports folder
+proc report_stage_timing {stage} {
+    set reports [file join $::env(BUILD_DIR) reports]
+    file mkdir $reports
+    report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $reports/${stage}_hold.rpt
+    report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1
+    report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
+    foreach {corner check} {slow max fast min slow min} {
+        set scene [sta::find_scene $corner]
+        set worst [sta::format_time [sta::worst_slack_scene $scene $check] 1]
+        set total [sta::format_time [sta::total_negative_slack_scene_cmd $scene $check] 1]
+        set name [expr {$check eq "max" ? "setup" : "hold"}]
+        puts "$stage $name at $corner: WNS $worst ps, TNS $total ps"
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+    set handle [open $reports/${stage}_electrical.rpt]
+    set violations [regexp -all {VIOLATED} [read $handle]]
+    close $handle
+    puts "$stage electrical violations: $violations"
+}
+
+# Report cell area and utilization of cells and macros over the core
+proc report_utilization {stage} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    puts [format "%s utilization: %.1f%% (%d cells, %.0f um2, macros %.0f um2, core %.0f um2)" $stage \
+        [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cells $cell_area $macro_area $core_area]
 }

@@ -195,5 +195,73 @@ report("signal layers", top_layer is not None and top <= limit and not high_pins
        f"top signal layer {top_layer.getName() if top_layer else 'unset'}, limit {TOP_SIGNAL_LAYER}, "
        f"{len(high_pins)} pins and {len(high_wires)} nets above it")
 
+# Scan chains
+def clock_root(net):
+    for _ in range(64):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        inputs = [iterm for iterm in inst.getITerms()
+                  if iterm.isInputSignal() and iterm.getMTerm().getName() in ("A", "CLK")]
+        net = inputs[0].getNet() if inputs else None
+    return None
+
+
+def scan_in_pin(net, depth=0):
+    # Follow repair buffers between one link of a chain and the next
+    found = [iterm for iterm in net.getITerms()
+             if iterm.getMTerm().getName() == "SI" and iterm.getInst().getMaster().getName().startswith("SDFH")]
+    if found or depth > 8:
+        return found
+    for iterm in net.getITerms():
+        master = iterm.getInst().getMaster().getName()
+        if iterm.isInputSignal() and master.startswith(("BUF", "HB")):
+            output = [pin for pin in iterm.getInst().getITerms() if pin.isOutputSignal()][0].getNet()
+            if output is not None:
+                found = scan_in_pin(output, depth + 1)
+                if found:
+                    return found
+    return []
+
+
+scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+chains = []
+seen = set()
+broken = []
+for bit in range(8):
+    bterm = block.findBTerm(f"scan_in[{bit}]")
+    net = bterm.getNet() if bterm else None
+    length = 0
+    clocks = set()
+    while net is not None:
+        loads = scan_in_pin(net)
+        if not loads:
+            break
+        flop = loads[0].getInst()
+        if flop.getName() in seen:
+            broken.append(f"chain {bit} loops at {flop.getName()}")
+            break
+        seen.add(flop.getName())
+        clocks.add(clock_root(flop.findITerm("CLK").getNet()))
+        length += 1
+        net = flop.findITerm("QN").getNet()
+    chains.append((bit, length, clocks))
+lengths = [length for _, length, clocks in chains if clocks == {"clk"}]
+mixed = [bit for bit, _, clocks in chains if len(clocks) != 1]
+unchained = len(scan_flops) - len(seen)
+report("scan chains",
+       len(chains) == 8 and not mixed and not broken and unchained == 0 and lengths
+       and max(lengths) - min(lengths) <= 1,
+       f"{len(scan_flops)} scan flops, chains " + ", ".join(f"{bit}: {length} on {'/'.join(sorted(str(c) for c in clocks))}"
+                                                    for bit, length, clocks in chains)
+       + (f"; {unchained} flops in no chain" if unchained else "")
+       + (f"; chains mixing clocks: {mixed}" if mixed else "")
+       + (f"; {'; '.join(broken)}" if broken else ""))
+
 print(f"{len(misses)} misses" if misses else "Floorplan targets met")
 sys.exit(1 if misses else 0)

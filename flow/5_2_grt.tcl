@@ -1,0 +1,50 @@
+# Global route of urc_lane
+
+source $::env(FLOW_DIR)/platform.tcl
+read_db $::env(BUILD_DIR)/5_1_cts.odb
+set_platform_dont_use
+set_platform_rc
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set reports [file join $::env(BUILD_DIR) reports]
+file mkdir $reports
+
+# Route signals and clocks on M2 to M7
+# M1 stays with the cell pins, and M8 and M9 carry only the grid.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route globally, keeping the usage table with the congestion map
+pin_access
+tee -file $reports/5_2_grt_usage.rpt [list global_route -congestion_iterations 50 \
+    -congestion_report_file $reports/5_2_grt_congestion.rpt -verbose]
+
+# Report timing before repair
+estimate_parasitics -global_routing
+report_stage_timing 5_2_grt_unrepaired
+
+# Repair slew, setup and hold with global-route parasitics, then route what moved
+repair_design
+repair_timing -setup -skip_last_gasp
+# Free the platform's delay cells for hold only, as in the clock tree stage
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+tee -file $reports/5_2_grt_usage_repaired.rpt [list global_route -end_incremental -verbose \
+    -congestion_report_file $reports/5_2_grt_congestion_repaired.rpt]
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# Check antennas
+# The ASAP7 technology LEF states no antenna rules, so this check is expected to find nothing.
+check_antennas -report_file $reports/5_2_grt_antennas.rpt
+
+# Report timing and utilization
+estimate_parasitics -global_routing
+report_stage_timing 5_2_grt
+report_design_area
+report_utilization 5_2_grt
+
+write_db $::env(BUILD_DIR)/5_2_grt.odb

@@ -1,0 +1,40 @@
+# Detailed route of urc_lane
+
+source $::env(FLOW_DIR)/platform.tcl
+read_db $::env(BUILD_DIR)/5_2_grt.odb
+set_platform_rc
+set reports [file join $::env(BUILD_DIR) reports]
+file mkdir $reports
+if {![grt::have_routes]} {
+    error "5_2_grt.odb holds no global route"
+}
+
+# Fill every free site, taps kept
+# Fill goes in ahead of the router, because decap cells added after routing can break spacing to its wires.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# Route in detail on M2 to M7
+set_routing_layers -signal M2-M7 -clock M2-M7
+detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $reports/5_3_route_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+
+# Check antennas and opens
+# The ASAP7 technology LEF states no antenna rules, so this check is expected to find nothing.
+check_antennas -report_file $reports/5_3_route_antennas.rpt
+set markers 0
+if {[file exists $reports/5_3_route_drc.rpt]} {
+    set handle [open $reports/5_3_route_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+}
+puts "5_3_route DRC markers: $markers"
+
+write_db $::env(BUILD_DIR)/5_3_route.odb
