@@ -70,10 +70,12 @@ set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # Resets, west edge
-set_input_delay {*}$core_outside -max 400 [get_ports rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
-set_input_delay {*}$control_outside -max 400 [get_ports ctrl_rst_n]
-set_input_delay {*}$control_outside -min 0 [get_ports ctrl_rst_n]
+# The resets count from the clock at the pin, not from the mean register arrival, because their bound below
+# ignores clock latency; a budget after the tree would otherwise charge the whole insertion delay to them.
+set_input_delay -clock clk -max 400 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock ctrl_clk -max 400 [get_ports ctrl_rst_n]
+set_input_delay -clock ctrl_clk -min 0 [get_ports ctrl_rst_n]
 
 # rst_n and ctrl_rst_n are asynchronous and enter two-stage synchronizers, so they get a bound instead of a clocked budget.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n ctrl_rst_n}]

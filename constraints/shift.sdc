@@ -53,8 +53,5 @@ set_input_delay {*}$core_outside -max 3000 [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$control_outside -max 3000 [get_ports ctrl_rst_n]
 set_input_delay {*}$control_outside -min 0 [get_ports ctrl_rst_n]
-
-# rst_n and ctrl_rst_n are asynchronous, so they get a bound instead of a clocked budget.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n ctrl_rst_n}]
-# Reset inputs carry no hold check, because the tester holds them still while the chains shift.
-set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
+# In test mode the synchronizers are bypassed and the tester drives both resets on its clock,
+# so they are timed as clocked inputs with their budget and hold check, and carry no bound.

@@ -48,3 +48,23 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - not run
      - 8,719 (47.2% with macros)
      - :doc:`place-3`
+   * - place-4
+     - f576e6d
+     - placement with scan and setup repair, ideal clocks
+     - -2.1
+     - -2.1
+     - -14.0 (placement only)
+     - not run
+     - not run
+     - 9,824 (47.6% with macros)
+     - :doc:`place-4`
+   * - cts-1
+     - f576e6d (scripts), RTL of place-3
+     - clock tree with setup and hold repair
+     - -239.8 (-138.0 without the reset artefact)
+     - -4,717
+     - -2.1
+     - global route stopped
+     - not run
+     - 10,098 (50.2% with macros)
+     - :doc:`cts-1`

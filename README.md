@@ -12,25 +12,26 @@ standard cells.
 ![Placed lane, run place-3](runs/layout.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and flow through placement are
-complete at full size, and placed timing at SS is within 2 ps of 1.0 GHz. Clock tree, routing
-and GDS are not done yet, and no run has reached `SIGNOFF PASS`.
+complete at full size, with full scan, and placed timing at SS is within 3 ps of 1.0 GHz. The
+first clock tree leaves -138 ps on clock-gating checks, routing and GDS are not done yet, and no
+run has reached `SIGNOFF PASS`.
 
 ## Targets and results
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS -1.6 ps, TNS -1.6 ps after placement with ideal clocks; clock tree and routing not run | place-3, f6ff622 |
-| Control clock | 500 MHz, derived 2:1 | met after placement (no `ctrl_clk` path among the failing ones) | place-3, f6ff622 |
-| Hold | 8 ps at FF | -18.7 ps before any hold repair | place-3, f6ff622 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS -2.1 ps, TNS -2.1 ps after placement with scan and ideal clocks; -138 ps after the first clock tree (clock-gating checks); routing not run | place-4, f576e6d; cts-1 |
+| Control clock | 500 MHz, derived 2:1 | met after placement; trees balanced to -9.0 ps (SS) and +7.0 ps (FF) at the crossing registers | place-4, f576e6d; cts-1 |
+| Hold | 8 ps at FF | -2.1 ps after the first clock tree's repair | cts-1 |
 | Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles (`bench_uri_cycles`) | signoff bench, f6ff622 |
 | Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles by design; from end mark to first beat equal for URIs of 1 to 16 beats | `test=keepalive`, f6ff622 |
 | Cells | about 50,000, `EVENTS_PER_CYCLE` set within 2 to 6 to come nearest | 57,580 at 2 (55,893 before the write skid; 59,097 at 4) | place-3, f6ff622 |
-| Outline | about 4:1, 47% | core 425.088 x 108.000 um (3.94:1), 46.2% at floorplan; not frozen yet | place-3, f6ff622 |
+| Outline | about 4:1, 47% | core 434.592 x 110.160 um (3.95:1), 46.3% at floorplan with scan; not frozen yet | place-4, f576e6d |
 | Vt mix | SLVT at most 35% of cells | 0% | place-3, f6ff622 |
 | Signal layers | M1 to M7, M8 and M9 power | held by `scripts/check_floorplan.py` | place-3, f6ff622 |
 | Static IR drop | within 3% per rail | not run | |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | pass; pass; 26 of 30 and 18 of 20 | signoff, f6ff622 |
-| Scan | full scan, 8 chains | scripted in `flow/scan.tcl`, not yet in the flow run | |
+| Scan | full scan, 8 chains, never mixing clocks | 13,156 scan flops, 7 chains of 1,869 on `clk` and 1 of 73 on `ctrl_clk`; shift simulation passes | place-4, f576e6d |
 
 The cell count is above the planned 50,000 at every setting of `EVENTS_PER_CYCLE`. The segment
 stage took about 20,000 cells to meet 1.0 GHz (see `runs/place-2.rst`), and nothing was cut to
