@@ -8,26 +8,11 @@ what you need to place and connect it.
 Hand-off views
 --------------
 
-``make handoff`` builds the views below into ``build/handoff/``. They come from the routed
-database of the same commit.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-   * - layout
-     - ``urc_lane.gds``
-   * - abstract
-     - ``urc_lane.lef``
-   * - timing, slow and fast
-     - ``urc_lane_ss.lib``, ``urc_lane_ff.lib``, each written in a session with one corner loaded
-   * - netlist
-     - ``urc_lane.v``
-   * - parasitics
-     - ``urc_lane.spef``
-   * - constraints
-     - ``func.sdc``, ``shift.sdc``
+The final stage of the flow writes the routed database with its DEF, netlist and SPEF
+(``make final``), and ``make gds`` streams the GDS, all into ``build/urc_lane/``. The constraints
+are ``constraints/func.sdc`` and ``constraints/shift.sdc``. The abstract (LEF) and the timing
+views are not built yet. When they are, each timing view is written in a session with one corner
+loaded, so that the fast view keeps the fast clock-to-output.
 
 Clocks
 ------
@@ -48,8 +33,8 @@ cycles of its own clock. You can reset either domain alone.
 Ports
 -----
 
-Each port has its own register next to its pin, apart from ``in_ready`` and ``out_ready``
-handling described in :doc:`interface`. The budgets assume a ``BUFx2_ASAP7_75t_R`` driver and a
+Each port has its own register next to its pin, apart from ``out_ready``, which drives the load
+enable of the egress registers (see :doc:`interface`). The budgets assume a ``BUFx2_ASAP7_75t_R`` driver and a
 5 fF load on every port.
 
 .. list-table::
@@ -71,7 +56,9 @@ handling described in :doc:`interface`. The budgets assume a ``BUFx2_ASAP7_75t_R
      - west
      -
 
-The pin order of both long edges is written by ``flow/pins.tcl`` and listed in the abstract.
+The floorplan stage (``flow/2_floorplan.tcl``) places the pins. ``in_data`` and ``out_data`` run
+in byte order from about x = 80 um to 290 um, byte 0 at the west, with the other pins of each
+interface between bytes 15 and 16.
 
 Power
 -----

@@ -9,8 +9,8 @@ so that you can verify the lane from it, and the reference model in ``model/`` f
 Ports
 -----
 
-Every port has its own register next to its pin, apart from the two ready inputs, which drive
-the load enables of the registers that hold the beat (see Transfers).
+Every port has its own register next to its pin, apart from ``out_ready``, which drives the load
+enable of the egress registers (see Transfers).
 
 .. list-table::
    :header-rows: 1

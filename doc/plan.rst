@@ -242,8 +242,8 @@ workload measures it (``FIGURE uri_cycles``).
 Floorplan
 ---------
 
-The outline is recomputed from the first synthesis and fixed at RTL freeze. See
-:ref:`floorplan-derivation`.
+The outline is recomputed from each synthesis by the floorplan script and will be fixed at RTL
+freeze. The figures below are those of run place-4 (see ``runs/``).
 
 .. _floorplan-derivation:
 
@@ -260,14 +260,17 @@ Derivation
      - 12,968 um2
      - 16 x 16.72 x 42.0, 33.25 x 46.8 and 2 x 14.63 x 6.0 um
    * - standard cells
-     - to be measured
-     - first synthesis with scan
+     - 9,193 um2 (57,580 cells)
+     - synthesis, with every flop swapped for its scan twin
    * - core at 47% utilization
-     - (cells + macros) / 0.47
-     -
-   * - core width and height
-     - about 4:1
-     -
+     - 47,149 um2
+     - (9,193 + 12,968) / 0.47
+   * - core at 4:1
+     - 434.3 x 108.6 um
+     - square root of the area over 4
+   * - core on the grid
+     - 434.592 x 110.160 um (3.95:1, 46.3%)
+     - rounded up to the placement and row grid
 
 The banks form one row along the strip in bank order from west to east. Bank ``2p`` is mirrored
 (MY) and bank ``2p+1`` is not (R0), so each pair's pins face a shared channel of about 5 um,
