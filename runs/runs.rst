@@ -68,3 +68,13 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - not run
      - 10,098 (50.2% with macros)
      - :doc:`cts-1`
+   * - cts-2
+     - f576e6d, THREADS=6
+     - clock tree with setup and hold repair, on place-4 (scan)
+     - -292.5 (-199.0 without the reset artefact)
+     - -22,342
+     - -109.2
+     - not run
+     - not run
+     - 11,491 (51.1% with macros)
+     - :doc:`cts-2`

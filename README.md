@@ -13,8 +13,8 @@ standard cells.
 
 **Status: not signed off.** The RTL, testbench, constraints and flow through placement are
 complete at full size, with full scan, and placed timing at SS is within 3 ps of 1.0 GHz. The
-first clock tree leaves -138 ps on clock-gating checks, routing and GDS are not done yet, and no
-run has reached `SIGNOFF PASS`.
+clock tree still misses setup on clock-gating checks and hold on scan links (its skew is too
+high), routing and GDS are not done yet, and no run has reached `SIGNOFF PASS`.
 
 ## Targets and results
 
@@ -22,7 +22,7 @@ run has reached `SIGNOFF PASS`.
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS -2.1 ps, TNS -2.1 ps after placement with scan and ideal clocks; -138 ps after the first clock tree (clock-gating checks); routing not run | place-4, f576e6d; cts-1 |
 | Control clock | 500 MHz, derived 2:1 | met after placement; trees balanced to -9.0 ps (SS) and +7.0 ps (FF) at the crossing registers | place-4, f576e6d; cts-1 |
-| Hold | 8 ps at FF | -2.1 ps after the first clock tree's repair | cts-1 |
+| Hold | 8 ps at FF | -2.1 ps after the clock tree without scan; -109.2 ps with scan, on scan links across 176 ps of skew | cts-1; cts-2 |
 | Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles (`bench_uri_cycles`) | signoff bench, f6ff622 |
 | Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles by design; from end mark to first beat equal for URIs of 1 to 16 beats | `test=keepalive`, f6ff622 |
 | Cells | about 50,000, `EVENTS_PER_CYCLE` set within 2 to 6 to come nearest | 57,580 at 2 (55,893 before the write skid; 59,097 at 4) | place-3, f6ff622 |
