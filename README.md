@@ -41,7 +41,8 @@ Figures that involve the SRAM macros rest on their typical-only timing views and
 
 ## Using the repository
 
-You need the installed tools: `signoff` (the project's sign-off command), Yosys with
+You need the installed tools: `signoff` (the project's sign-off command; only a run that ends in
+`SIGNOFF PASS` signs the lane off), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout and Python 3. The ASAP7
 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
