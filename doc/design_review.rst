@@ -119,3 +119,12 @@ the plan. Bench runs are named by their ``+test`` argument.
        ``constraints/func.sdc``.
      - ``constraints/func.sdc`` (10 ps more uncertainty on paths between the clocks); timed
        after placement, not yet after the clock tree
+
+Changes since the review
+------------------------
+
+Three changes to the reviewed plan came out of timing and have not been reviewed yet. The
+segment stage splits a beat before a ``..`` that follows a written byte, instead of cancelling
+pops within the beat, and it takes six registers instead of one. The decoder takes three
+registers instead of two. A skid buffer sits in front of the write stage. Each adds cycles to a
+flow switch, which waits for the pipeline to drain, but none changes what the ports show.
