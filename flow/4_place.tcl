@@ -30,7 +30,7 @@ scan_stitch_chains $::env(BUILD_DIR)/scan_chains.txt
 # Split the large clock gates beside their registers
 # The gate clones drive their registers without a tree, so that a gate's clock leads them only by its own delay.
 source $::env(FLOW_DIR)/clock_gate_split.tcl
-split_clock_gates $::env(CLOCK_GATE_SPLIT) ICGx2_ASAP7_75t_L
+split_clock_gates $::env(CLOCK_GATE_SPLIT) $::env(CLOCK_GATE_CELL)
 
 # Give every constant load its own tie cell
 # Synthesis ties all constants to one cell per polarity, whose net no buffer repair touches.

@@ -119,90 +119,19 @@ foreach pass {1 2} {
 }
 report_sram_spread
 
-# Offset of ctrl_clk against clk at the crossing registers, in ps by corner
-proc crossing_offsets {crossing} {
-    global core_means
-    estimate_parasitics -placement
-    set control_means [crossing_means ctrl_clk $crossing]
-    set offsets {}
-    foreach corner {slow fast} {
-        dict set offsets $corner [expr {[dict get $control_means $corner] - [dict get $core_means $corner]}]
-    }
-    puts [format "  ctrl_clk against clk at the crossing registers: %+.1f ps slow, %+.1f ps fast" \
-        [dict get $offsets slow] [dict get $offsets fast]]
-    return $offsets
-}
-
-# Add delay stages of one cell at the ctrl_clk root, ahead of its tree
-proc delay_control_clock {stages cell} {
-    global block root_location
-    for {set i 0} {$i < $stages} {incr i} {
-        set root_net [[$block findBTerm ctrl_clk] getNet]
-        insert_buffer -net [$root_net getName] -buffer_cell $cell -location $root_location \
-            -buffer_name ctrl_clk_delay -net_name ctrl_clk_delay_net
-    }
-}
-
 # Delay ctrl_clk at its root until it meets clk at the crossing registers
 # The ctrl_clk tree holds a few dozen registers beside the west edge, so it arrives far ahead of clk. An SLVT chain
 # alone ended 8 ps early at SS and 14 ps late at FF (cts-2), since the clk tree slows more from fast to slow. The
 # chain mixes SLVT and LVT stages so that it meets clk at both corners.
 set ::clock_tree_built 1
-estimate_parasitics -placement
-set crossing [crossing_instances]
-set core_means [crossing_means clk $crossing]
-set dbu [$block getDbUnitsPerMicron]
-set root_box [[lindex [[$block findBTerm ctrl_clk] getBPins] 0] getBBox]
-set root_location [list [expr {[$root_box xMax] / double($dbu) + 2.0}] [expr {[$root_box yMin] / double($dbu)}]]
-crossing_offsets $crossing
-
-# Measure the step of each delay stage at both corners
-# The first stage also takes the long wire from the port off the port's weak driver, so it is not counted.
-set stage_cells {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
-delay_control_clock 1 [lindex $stage_cells 0]
-set before [crossing_offsets $crossing]
-set steps {}
-foreach cell $stage_cells {
-    delay_control_clock 2 $cell
-    set after [crossing_offsets $crossing]
-    foreach corner {slow fast} {
-        dict set steps $cell $corner [expr {([dict get $after $corner] - [dict get $before $corner]) / 2.0}]
-    }
-    set before $after
-}
-
-# Choose the stage counts that leave the smaller offset at the worse corner
-set best_offset 1e9
-for {set slvt 0} {$slvt <= 40} {incr slvt} {
-    for {set lvt 0} {$lvt <= 40} {incr lvt} {
-        for {set short 0} {$short <= 2} {incr short} {
-            set worst 0.0
-            foreach corner {slow fast} {
-                set offset [expr {[dict get $before $corner] \
-                    + $slvt * [dict get $steps [lindex $stage_cells 0] $corner] \
-                    + $lvt * [dict get $steps [lindex $stage_cells 1] $corner] \
-                    + $short * [dict get $steps [lindex $stage_cells 2] $corner]}]
-                set worst [expr {max($worst, abs($offset))}]
-            }
-            if {$worst < $best_offset} {
-                set best_counts [list $slvt $lvt $short]
-                set best_offset $worst
-            }
-        }
-    }
-}
-puts [format "Adding %d SLVT, %d LVT and %d short ctrl_clk delay stages, %.1f ps expected at the worse corner" \
-    {*}$best_counts $best_offset]
-foreach cell $stage_cells count $best_counts {
-    delay_control_clock $count $cell
-}
-crossing_offsets $crossing
+balance_control_clock
 
 # Time with the built tree
 # The SDC reads the registers' mean arrival for its port budgets once the tree is built.
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_balance
+report_clock_slew
 report_cts
 
 # Save the tree before repair
@@ -225,6 +154,7 @@ check_supply_pins
 # Report timing and utilization with placement parasitics
 estimate_parasitics -placement
 report_clock_balance
+report_clock_slew
 report_stage_timing 5_1_cts
 report_design_area
 report_utilization 5_1_cts

@@ -1,5 +1,14 @@
 # Clock skew repair of urc_lane
 
+# Estimate parasitics as the stage sets: placement estimates at the tree stage, global routes after global routing
+proc clock_estimate {} {
+    if {[info exists ::clock_parasitics]} {
+        estimate_parasitics {*}$::clock_parasitics
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
 # Leaf nets of one clock with their registers' arrivals at one corner
 # Returns a dict from leaf net name to {max mean count driver_pin}, where driver_pin is the input of the cell that
 # drives the leaf: a buffer's A or a clock gate's CLK.
@@ -39,6 +48,12 @@ proc arrival_quantile {clock corner share} {
     }
     set times [lsort -real $times]
     return [lindex $times [expr {int($share * ([llength $times] - 1))}]]
+}
+
+# Mean register arrival of one clock at one corner, in ps
+proc clock_mean {clock corner} {
+    clock_estimate
+    return [lindex [latency_summary [clock_latencies $clock] $corner] 2]
 }
 
 # Put delay cells ahead of a pin, beside it
@@ -87,7 +102,7 @@ proc register_gate {iterm} {
 # A delay ahead of the gate moves its whole subtree and the gate's own clock with it, which the gate's enable needs,
 # where leaf delays would leave the gate's clock early.
 proc delay_early_gates {clock target cell step} {
-    estimate_parasitics -placement
+    clock_estimate
     set block [ord::get_db_block]
     set latest {}
     dict for {pin corners} [clock_latencies $clock] {
@@ -118,7 +133,7 @@ proc delay_early_gates {clock target cell step} {
 # The step is the delay of one cell ahead of a leaf driver at the slow corner. A leaf gets as many cells as fit
 # below the target, so that no leaf passes it.
 proc delay_early_leaves {clock target cell step} {
-    estimate_parasitics -placement
+    clock_estimate
     set leaves [leaf_arrivals $clock slow]
     set cells 0
     set nets 0
@@ -137,7 +152,7 @@ proc delay_early_leaves {clock target cell step} {
 
 # Print the spread of one clock's registers at both corners
 proc report_clock_spread {clock} {
-    estimate_parasitics -placement
+    clock_estimate
     set latencies [clock_latencies $clock]
     foreach corner {slow fast} {
         lassign [latency_summary $latencies $corner] count minimum mean maximum
@@ -148,11 +163,231 @@ proc report_clock_spread {clock} {
 
 # Print the spread of the SRAM clocks at both corners
 proc report_sram_spread {} {
-    estimate_parasitics -placement
+    clock_estimate
     report_worst_slack -max
     set latencies [sram_latencies clk]
     foreach corner {slow fast} {
         lassign [latency_summary $latencies $corner] count minimum mean maximum
         puts [format "  SRAMs at %s: %d pins, %.1f / %.1f / %.1f ps" $corner $count $minimum $mean $maximum]
+    }
+}
+
+# Offset of ctrl_clk against clk at the crossing registers, in ps by corner
+proc crossing_offsets {crossing core_means} {
+    clock_estimate
+    set control_means [crossing_means ctrl_clk $crossing]
+    set offsets {}
+    foreach corner {slow fast} {
+        dict set offsets $corner [expr {[dict get $control_means $corner] - [dict get $core_means $corner]}]
+    }
+    puts [format "  ctrl_clk against clk at the crossing registers: %+.1f ps slow, %+.1f ps fast" \
+        [dict get $offsets slow] [dict get $offsets fast]]
+    return $offsets
+}
+
+# Add delay stages of one cell at the ctrl_clk root, ahead of its tree
+proc delay_control_clock {stages cell location} {
+    set block [ord::get_db_block]
+    for {set i 0} {$i < $stages} {incr i} {
+        set root_net [[$block findBTerm ctrl_clk] getNet]
+        insert_buffer -net [$root_net getName] -buffer_cell $cell -location $location \
+            -buffer_name ctrl_clk_delay -net_name ctrl_clk_delay_net
+    }
+}
+
+# Delay ctrl_clk at its root until it meets clk at the crossing registers, at both corners
+# Each stage cell's step is measured at both corners, two stages at a time, and the counts that leave the smaller
+# offset at the worse corner are added. The first stage also takes the long wire from the port off the port's weak
+# driver, so it is not counted. Stages are only added: a ctrl_clk that is already late is left as it is.
+proc balance_control_clock {} {
+    set block [ord::get_db_block]
+    clock_estimate
+    set crossing [crossing_instances]
+    set core_means [crossing_means clk $crossing]
+    set dbu [$block getDbUnitsPerMicron]
+    set root_box [[lindex [[$block findBTerm ctrl_clk] getBPins] 0] getBBox]
+    set location [list [expr {[$root_box xMax] / double($dbu) + 2.0}] [expr {[$root_box yMin] / double($dbu)}]]
+    set before [crossing_offsets $crossing $core_means]
+    if {[dict get $before slow] > -2.0 || [dict get $before fast] > -2.0} {
+        puts "  ctrl_clk is not early at both corners; no stages added"
+        return $before
+    }
+    set stage_cells {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+    delay_control_clock 1 [lindex $stage_cells 0] $location
+    set before [crossing_offsets $crossing $core_means]
+    set steps {}
+    foreach cell $stage_cells {
+        delay_control_clock 2 $cell $location
+        set after [crossing_offsets $crossing $core_means]
+        foreach corner {slow fast} {
+            dict set steps $cell $corner [expr {([dict get $after $corner] - [dict get $before $corner]) / 2.0}]
+        }
+        set before $after
+    }
+    set best_offset 1e9
+    for {set slvt 0} {$slvt <= 40} {incr slvt} {
+        for {set lvt 0} {$lvt <= 40} {incr lvt} {
+            for {set short 0} {$short <= 2} {incr short} {
+                set worst 0.0
+                foreach corner {slow fast} {
+                    set offset [expr {[dict get $before $corner] \
+                        + $slvt * [dict get $steps [lindex $stage_cells 0] $corner] \
+                        + $lvt * [dict get $steps [lindex $stage_cells 1] $corner] \
+                        + $short * [dict get $steps [lindex $stage_cells 2] $corner]}]
+                    set worst [expr {max($worst, abs($offset))}]
+                }
+                if {$worst < $best_offset} {
+                    set best_counts [list $slvt $lvt $short]
+                    set best_offset $worst
+                }
+            }
+        }
+    }
+    puts [format "Adding %d SLVT, %d LVT and %d short ctrl_clk delay stages, %.1f ps expected at the worse corner" \
+        {*}$best_counts $best_offset]
+    foreach cell $stage_cells count $best_counts {
+        delay_control_clock $count $cell $location
+    }
+    return [crossing_offsets $crossing $core_means]
+}
+
+# Clock arrival of one pin at the slow corner in ps, or an empty string where no clock arrives
+proc pin_arrival {pin_name clock} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        return ""
+    }
+    # Bring the arrivals up to date first: at_vertex reads them as they stand
+    sta::worst_slack_cmd max
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals $clock slow]} {
+        return ""
+    }
+    return [sta::time_sta_ui [dict get $arrivals $clock slow]]
+}
+
+# Hang each SRAM's clock pin buffer on the nearest net of the register tree that arrives early enough
+# A tree of its own for the 19 macros spans the strip with wires of up to 65 fF, and with global-route parasitics it
+# arrived 150 ps later than the tree stage estimated it, so that the macros read 134 ps of hold misses (grt-4). Fed
+# from a tap of the register tree beside it, each pin buffer has a short wire, and the separate tree is removed.
+# A tap qualifies when its driver's output arrives at least the pin buffer's own delay ahead of the target.
+proc hang_srams_on_tree {clock target} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    clock_estimate
+    set taps {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_* $name] || [string match *sram_clock* $name]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set arrival [pin_arrival "$name/Y" $clock]
+        if {$arrival eq ""} continue
+        lassign [$output getAvgXY] found x y
+        lappend taps [list [$output getNet] $arrival $x $y]
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        # Walk up the pin's chain of buffers and delay cells to the cell that the SRAM tree feeds
+        set input [$inst findITerm clk]
+        set buffer ""
+        while {1} {
+            set driver [[$input getNet] getFirstOutput]
+            if {$driver eq "NULL"} break
+            set driver_name [[$driver getInst] getName]
+            if {$driver_name eq "sram_clock_root" || [string match clkbuf_*sram_clock* $driver_name]} break
+            set next [[$driver getInst] findITerm A]
+            if {$next eq "NULL"} break
+            set buffer [$driver getInst]
+            set input $next
+        }
+        if {$buffer eq "" || [$input getInst] ne $buffer} {
+            puts "  no chain from the SRAM tree to [$inst getName]"
+            continue
+        }
+        set buffer_delay [expr {[pin_arrival "[$inst getName]/clk" $clock] \
+            - [pin_arrival "[$buffer getName]/A" $clock]}]
+        lassign [$input getAvgXY] found bx by
+        # The nearest tap within 60 ps of the latest that qualifies, so that at most two delay cells follow; the
+        # nearest of all that qualify where none is that close to it
+        set latest [expr {$target - $buffer_delay - 5.0}]
+        set best ""
+        set best_distance 1e30
+        foreach window {60.0 1e9} {
+            foreach tap $taps {
+                lassign $tap net arrival x y
+                if {$arrival > $latest || $arrival < $latest - $window} continue
+                set distance [expr {(abs($x - $bx) + abs($y - $by)) / double($dbu)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $net
+                }
+            }
+            if {$best ne ""} break
+        }
+        if {$best eq ""} {
+            puts "  no tap early enough for [$inst getName]"
+            continue
+        }
+        $input disconnect
+        $input connect $best
+        incr moved
+        puts [format "  %s: %s fed from %s, %.1f um away" [$inst getName] [$buffer getName] \
+            [$best getName] $best_distance]
+    }
+    # Remove the separate SRAM tree, which now drives nothing, with every other buffer that drives nothing
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            # The SRAM tree's own cells, and any buffer that drives nothing once they are gone
+            set master [[$inst getMaster] getName]
+            if {![string match BUF* $master]} continue
+            set output [$inst findITerm Y]
+            if {$output eq "NULL"} continue
+            set net [$output getNet]
+            set loads 0
+            if {$net ne "NULL"} {
+                incr loads [llength [$net getBTerms]]
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal] || [$iterm isClocked]} {
+                        incr loads
+                    }
+                }
+            }
+            if {$loads} continue
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                    $iterm disconnect
+                }
+            }
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set again 1
+        }
+    }
+    puts "  $moved SRAM pin buffers hung on the $clock tree; $removed buffers without loads removed"
+}
+
+# Delay each SRAM clock pin to the target, in stages of one cell
+proc delay_srams {clock target cell step} {
+    foreach pass {1 2} {
+        clock_estimate
+        sta::worst_slack_cmd max
+        set cells 0
+        dict for {pin corners} [sram_latencies $clock] {
+            set stages [expr {int(floor(($target - [dict get $corners slow]) / $step))}]
+            if {$stages >= 1} {
+                delay_pin $pin $cell $stages
+                incr cells $stages
+            }
+        }
+        puts "  $cells $cell cells ahead of the SRAM clock pins, target $target ps"
     }
 }

@@ -27,17 +27,23 @@ PIN_SPAN_END ?= 290
 # Placement settings
 PLACE_DENSITY ?= 0.60
 GATE_CLOCK_LEAD ?= 70
-CLOCK_GATE_SPLIT ?= 24
+# Clock gates are split into clones of at most CLOCK_GATE_SPLIT registers on CLOCK_GATE_CELL, which drive their
+# registers without a tree. Clones of 24 registers on ICGx2 reached 236 ps of clock slew with global-route
+# parasitics (grt-3); eight on ICGx4 stay near the tree's own slew.
+CLOCK_GATE_SPLIT ?= 8
+CLOCK_GATE_CELL ?= ICGx4_ASAP7_75t_L
 
 # Clock tree settings; 0 leaves the gated nets to the gates, without a tree
 CTS_GATE_TREES ?= 0
 
 # Global route settings; 0 skips timing repair
 GRT_REPAIR ?= 1
+# 1 balances the clocks again with global-route parasitics
+GRT_CLOCK_PASS ?= 1
 
 export THREADS DESIGN_TOP FLOW_DIR BUILD_DIR SDC_FILE RTL_FILES SYNTH_VT SYNTH_CLOCK_PS
 export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CONTROL_BAND CONTEXT_BAND SOUTH_BAND
-export PIN_SPAN_START PIN_SPAN_END PLACE_DENSITY GATE_CLOCK_LEAD CLOCK_GATE_SPLIT CTS_GATE_TREES GRT_REPAIR
+export PIN_SPAN_START PIN_SPAN_END PLACE_DENSITY GATE_CLOCK_LEAD CLOCK_GATE_SPLIT CLOCK_GATE_CELL CTS_GATE_TREES GRT_REPAIR GRT_CLOCK_PASS
 
 PYTHON_EXE ?= python3
 
@@ -74,13 +80,13 @@ $(BUILD_DIR)/3_pdn.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/3_pdn.tcl,)
 
 $(BUILD_DIR)/4_place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/3_pdn.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/4_place.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/clock_gate_split.tcl $(SDC_FILE),$(PLACE_DENSITY) $(GATE_CLOCK_LEAD) $(CLOCK_GATE_SPLIT))
+	$(call content_stamp,$(BUILD_DIR)/3_pdn.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/4_place.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/clock_gate_split.tcl $(SDC_FILE),$(PLACE_DENSITY) $(GATE_CLOCK_LEAD) $(CLOCK_GATE_SPLIT) $(CLOCK_GATE_CELL))
 
 $(BUILD_DIR)/5_1_cts.stamp: $(BUILD_DIR)/4_place.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/4_place.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/5_1_cts.tcl $(FLOW_DIR)/clock_skew.tcl scripts/clock_balance.tcl $(SDC_FILE),$(CTS_GATE_TREES))
 
 $(BUILD_DIR)/5_2_grt.stamp: $(BUILD_DIR)/5_1_cts.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/5_1_cts.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/5_2_grt.tcl $(SDC_FILE),$(GRT_REPAIR))
+	$(call content_stamp,$(BUILD_DIR)/5_1_cts.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/5_2_grt.tcl $(FLOW_DIR)/clock_skew.tcl scripts/clock_balance.tcl $(SDC_FILE),$(GRT_REPAIR) $(GRT_CLOCK_PASS))
 
 $(BUILD_DIR)/5_3_route.stamp: $(BUILD_DIR)/5_2_grt.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/5_2_grt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/5_3_route.tcl,)

@@ -168,3 +168,63 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - 96 after round 11
      - 12,063 before fill
      - :doc:`route-1`
+   * - cts-6
+     - e6b2887 (scripts after 5e1e593), THREADS=7
+     - clock tree of place-7 with a tree under each gate; stopped in the ctrl_clk balancing
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not reached
+     - :doc:`cts-6`
+   * - place-8
+     - e6b2887 (scripts after 5e1e593), THREADS=7
+     - placement with gates split to 8 registers on ICGx4
+     - -53.3
+     - -10,458
+     - -13.8
+     - not run
+     - not run
+     - 11,165
+     - :doc:`cts-6`
+   * - cts-7
+     - e6b2887 (scripts after 5e1e593), THREADS=7
+     - clock tree of place-8, repaired
+     - -87.3
+     - -43,149
+     - +5.4 (9,269 hold buffers)
+     - not run
+     - not run
+     - 12,785
+     - :doc:`cts-6`
+   * - cts-8
+     - e6b2887 (scripts after 5e1e593), THREADS=7
+     - as cts-7 with a 28 ps delay step; no gain, not kept
+     - -101.7
+     - -56,074
+     - +5.5 (9,020 hold buffers)
+     - not run
+     - not run
+     - 12,678
+     - :doc:`cts-6`
+   * - grt-4
+     - e6b2887 (scripts after 5e1e593), THREADS=7
+     - global route of cts-7 before repair; crashed in its first clock pass
+     - -189.1 (no repair)
+     - -78,670
+     - -134.3
+     - 0
+     - not run
+     - 12,785
+     - :doc:`cts-6`
+   * - grt-5, grt-6
+     - e6b2887 (scripts after 5e1e593), THREADS=14
+     - global route of cts-7; clock pass stopped (too slow), then EST-0104
+     - -189.1 (no repair)
+     - -78,670
+     - -134.3
+     - 0
+     - not run
+     - 12,785
+     - :doc:`cts-6`

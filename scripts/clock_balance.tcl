@@ -114,6 +114,30 @@ proc report_clock_balance {} {
     }
 }
 
+# Print the worst clock-pin slew of the registers at the slow corner, and how many exceed the limit
+# The specification's limit on ASAP7 is 60 ps at typical; the slow corner's slew is the pessimistic stand-in here.
+proc report_clock_slew {{limit 60.0}} {
+    foreach clock {clk ctrl_clk} {
+        set worst 0.0
+        set worst_pin ""
+        set over 0
+        set count 0
+        dict for {name corners} [clock_latencies $clock] {
+            set slew [get_property [get_pins $name] slew_max]
+            incr count
+            if {$slew > $limit} {
+                incr over
+            }
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin $name
+            }
+        }
+        puts [format "  %s clock-pin slew at slow: worst %.1f ps at %s, %d of %d pins over %.0f ps" $clock $worst \
+            $worst_pin $over $count $limit]
+    }
+}
+
 # Load a database when run on its own
 if {[info exists ::env(DATABASE)]} {
     source $::env(FLOW_DIR)/platform.tcl
@@ -127,4 +151,5 @@ if {[info exists ::env(DATABASE)]} {
         estimate_parasitics -placement
     }
     report_clock_balance
+    report_clock_slew
 }

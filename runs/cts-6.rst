@@ -1,0 +1,123 @@
+cts-6 to cts-8, place-8, grt-4 and grt-5: the clock structure with global-route parasitics
+==========================================================================================
+
+grt-3 (see :doc:`route-1`) showed that the gate clones of place-7 drove up to 24 registers each
+without a tree, through up to 40 fF, and that the gated registers' clock slew reached 236 ps with
+global-route parasitics. These runs tried the two fixes that it named, on the frozen RTL
+(e6b2887), and then moved the last clock balancing to the global-route stage.
+
+A tree under each gate (cts-6)
+------------------------------
+
+cts-6 built the tree of place-7 with ``CTS_GATE_TREES = 1``, so that the tree builder also buffers
+each gate clone's net (7 threads). The builder's own balance left::
+
+    clk at slow: 13776 registers, 765.8 / 823.2 / 915.2 ps, skew 149.3 ps
+    clk: 952 BUFx4_ASAP7_75t_L cells ahead of 614 of 701 clock gates, target 864.0 ps
+    clk at slow: 13776 registers, 838.1 / 855.3 / 913.0 ps, skew 74.9 ps
+    SRAMs at slow: 19 pins, 855.9 / 867.1 / 878.9 ps
+
+The skew after the delay passes was good, but the insertion delay rose from about 600 ps to
+855 ps, every ps of which carries 5% OCV on its divergent part, and the SRAMs ended late against
+their target of 834 ps. The run stopped in the ctrl_clk balancing because a script that it read
+was edited while it ran; it was restarted, and then stopped in favour of cts-7, whose tree was
+300 ps shorter. Its timing after repair was not reached.
+
+Eight registers on a stronger gate (place-8, cts-7, cts-8)
+----------------------------------------------------------
+
+place-8 splits every gate into clones of at most eight registers on ICGx4
+(``CLOCK_GATE_SPLIT = 8``, ``CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L``; 7 threads)::
+
+    Split 126 clock gates into 2321 more clones of ICGx4_ASAP7_75t_L, at most 8 registers each
+    4_place setup at slow: WNS -53.3 ps, TNS -10457.5 ps
+    4_place hold at fast: WNS -13.8 ps, TNS -1268.4 ps
+    4_place utilization: 49.9% (70414 cells, 11165 um2, macros 12968 um2, core 48351 um2)
+
+Against place-7 (-30.8 ps) the worst path lost 22 ps: the enable of ``u_segment.u_hold_gate`` now
+fans out to three times as many clones through five buffers.
+
+cts-7 built the tree from place-8 with the gates driving their registers directly (7 threads)::
+
+    clk at slow: 13776 registers, 454.7 / 484.9 / 620.4 ps, skew 165.7 ps
+    clk: 4230 BUFx4_ASAP7_75t_L cells ahead of 2137 of 2442 clock gates, target 533.0 ps
+    clk at slow: 13776 registers, 504.9 / 524.9 / 617.3 ps, skew 112.4 ps
+    ctrl_clk against clk at the crossing registers: +0.8 ps (SS), -1.7 ps (FF)
+    clk clock-pin slew at slow: worst 83.8 ps at u_segment.x_flags[0]$_DFF_P_/CLK, 40 of 13776 pins over 60 ps
+    5_1_cts setup at slow: WNS -87.3 ps, TNS -43149.2 ps
+    5_1_cts hold at fast: WNS 5.4 ps, TNS 0.0 ps
+    [INFO RSZ-0032] Inserted 9269 hold buffers.
+    5_1_cts utilization: 53.3% (85105 cells, 12785 um2, macros 12968 um2, core 48351 um2)
+
+The insertion delay fell to 525 ps and the clock slew at SS to 84 ps at worst, against 321 ps in
+cts-5's own estimate. The cost is in hold: 9,851 endpoints failed before repair, most of them scan
+inputs between neighbours on different clones, whose delay chains diverge, and 9,269 hold buffers
+went in. The worst setup path shows the late tail of the tree::
+
+    clkbuf_leaf_388_clk -> 2 x BUFx4 -> u_segment.u_iterator_gate.u_icg_split15/GCLK   566.9 ps (launch)
+    clkbuf_leaf_75_clk  -> 2 x BUFx4 -> u_decode_skid.u_main_gate.u_icg_split6/GCLK    487.3 ps (capture)
+    u_segment.later$_SDFF_PP0_ -> split_slot_data[170]$_DFFE_PP_                       -87.3 ps
+
+cts-8 took the delay step as 28 ps in place of 22, on the reading that the gates had overshot
+their target. It changed nothing that counts (WNS -101.7 ps, latest register still at 625.5 ps,
+9,020 hold buffers): the late tail is in the tree as built (620.4 ps before any delay cell), not in
+the delay passes. The step stays at 22 ps.
+
+With global-route parasitics (grt-4)
+------------------------------------
+
+grt-4 routed cts-7 globally (7 threads) and read the clocks and timing before repair::
+
+    clk       all           13776    528.7    573.8    698.5    169.8
+    clk       SRAM             19    654.2    692.7    728.4     74.2
+    ctrl_clk against clk at the crossing registers: -46.6 ps (SS), -38.6 ps (FF)
+    clk clock-pin slew at slow: worst 95.7 ps at u_segment.x_slot_data[231]$_DFF_P_/CLK, 52 of 13776 pins over 60 ps
+    5_2_grt_unrepaired setup at slow: WNS -189.1 ps, TNS -78669.6 ps
+    5_2_grt_unrepaired hold at fast: WNS -134.3 ps, TNS -117806.6 ps
+
+The slew problem is gone (96 ps at SS at worst, against 236 ps), but the SRAM tree arrived about
+150 ps later than the tree stage had estimated, and every one of the ten worst hold paths ends at
+an SRAM input::
+
+    clkbuf_2_0_0_clk/Y -> sram_clock_root/Y       103.7 ps   (long wire to the root)
+    clkbuf_1_0_1_sram_clock/Y                    65.0 fF, 10 loads
+    sram_clock_pin16488/Y                          93.0 ps
+    u_banks.g_bank[7].u_bank.u_macro/clk         517.6 ps at FF, against a launch at 308.5 ps
+                                                -134.3 ps (hold at FF)
+
+The SRAMs' own tree spans the strip, and the tree stage estimates clock wires at M5's resistance
+(``set_wire_rc -clock -layer M5``). Read with the platform's default clock estimate the same pin
+arrives at 664 ps at SS, close to the global route's 693 ps: the M5 estimate is optimistic for
+these long nets, while the global route is what detailed routing will follow. grt-4 then stopped
+with a segmentation fault in its first clock pass (``insert_buffer`` before any
+``detailed_placement`` in the session, inside ``dpl::Opendp::pointOffMacro``).
+
+The clock pass at global route (grt-5, grt-6, grt-7)
+---------------------------------------------------
+
+The global-route stage now balances clocks again on the routed wires (``GRT_CLOCK_PASS = 1``)
+before repair. Three tries shaped it:
+
+- grt-5 delayed the early gates and leaves again, as at the tree stage, but with global-route
+  parasitics each inserted cell reroutes its nets at once (``est::IncrementalParasiticsGuard`` into
+  ``grt::GlobalRouter::updateDirtyRoutes``, read from a stack of the running process), and after
+  25 minutes the first pass had not ended. It was stopped; the gates and leaves keep the tree
+  stage's balance.
+- grt-6 hung the SRAM pin buffers on the register tree and then stopped at the next estimate::
+
+      [ERROR EST-0104] inconsistent parasitics state
+
+  Moving a pin buffer's input by ``connect`` and ``disconnect`` goes round the router's
+  incremental updates. The lane is now routed again in full after that step.
+- A side session on the cts-7 database with placement parasitics showed the first tap choice,
+  the nearest tap that arrives early enough, clocking some macros at 287 ps against a target of
+  503 ps. The tap is now the nearest within 60 ps of the latest that qualifies, and with it the
+  same session read the SRAMs at 478.0 / 499.6 / 514.0 ps.
+
+grt-7 runs the pass on cts-7 (14 threads):
+
+- a ``detailed_placement``, which sets up the placer that ``insert_buffer`` calls;
+- each SRAM's pin buffer hung on the nearest fitting net of the register tree, and the separate
+  SRAM tree removed (``hang_srams_on_tree``), then a full global route;
+- delay cells to bring the SRAM clocks to 30 ps ahead of the registers' mean;
+- ctrl_clk delayed at its root to meet clk at the crossing registers at both corners.
