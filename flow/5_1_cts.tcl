@@ -151,6 +151,18 @@ check_placement -verbose
 global_connect
 check_supply_pins
 
+# Hang the SRAMs on the register tree
+# The macros' own tree spans the strip with wires of up to 65 fF, and with global-route parasitics it arrived 150 ps
+# later than this stage estimated, so that the macros missed hold by 134 ps (grt-4). Each SRAM's pin buffer is fed
+# from a nearby net of the register tree instead, whose short wire the placement estimate reads well, and the SRAM
+# clocks are brought to 30 ps ahead of the registers' mean. The separate tree, which then drives nothing, is removed.
+set sram_target [expr {[clock_mean clk slow] - 30.0}]
+hang_srams_on_tree clk $sram_target
+remove_unloaded_buffers
+delay_srams clk $sram_target BUFx4_ASAP7_75t_L 22.0
+detailed_placement
+report_sram_spread
+
 # Report timing and utilization with placement parasitics
 estimate_parasitics -placement
 report_clock_balance

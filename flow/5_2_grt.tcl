@@ -35,24 +35,18 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Balance the SRAM clocks and ctrl_clk again with global-route parasitics
-# The tree stage balances with placement estimates and clock wires on M5. With global routes the separate SRAM tree
-# arrived 150 ps later than estimated, so that the macros missed hold by 134 ps, and ctrl_clk led clk by 47 ps at
-# the crossing registers (grt-4). Here each SRAM's pin buffer is hung on a nearby net of the register tree, the
-# SRAM clocks are brought to 30 ps ahead of the registers' mean, and ctrl_clk is delayed to meet clk, all measured
-# on the routed wires. The gates and leaves keep the tree stage's balance: with global-route parasitics every
-# inserted cell reroutes its nets at once, and thousands of them did not finish in 25 minutes (grt-5).
-# Moving the pin buffers edits nets outside the router's incremental updates, which leaves the parasitics
-# inconsistent (EST-0104, grt-6), so the lane is routed again in full after that step. The delay cells that follow
-# go in through the incremental updates.
+# The tree stage balances with placement estimates and clock wires on M5, and with global routes ctrl_clk led clk
+# by 47 ps at the crossing registers (grt-4). Here the SRAM clocks are brought to 30 ps ahead of the registers' mean
+# and ctrl_clk is delayed to meet clk, measured on the routed wires. Each inserted cell reroutes its nets at once
+# through the router's incremental updates, so this pass adds tens of cells, not thousands: the gates and leaves
+# keep the tree stage's balance (grt-5 did not finish their pass in 25 minutes). Moving pins by connect and
+# disconnect in this session leaves the parasitics inconsistent (EST-0104, grt-6, grt-7), so the SRAMs are hung on
+# the register tree at the tree stage.
 if {$::env(GRT_CLOCK_PASS)} {
     set ::clock_parasitics -global_routing
     # The detailed placer places each new cell, and is set up by a first run
     detailed_placement
     set sram_target [expr {[clock_mean clk slow] - 30.0}]
-    hang_srams_on_tree clk $sram_target
-    tee -file $reports/5_2_grt_usage_clocks.rpt [list global_route -congestion_iterations 20 -allow_congestion \
-        -congestion_report_file $reports/5_2_grt_congestion_clocks.rpt -verbose]
-    estimate_parasitics -global_routing
     delay_srams clk $sram_target BUFx4_ASAP7_75t_L 28.0
     balance_control_clock
     estimate_parasitics -global_routing

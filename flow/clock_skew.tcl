@@ -269,7 +269,8 @@ proc pin_arrival {pin_name clock} {
 # Hang each SRAM's clock pin buffer on the nearest net of the register tree that arrives early enough
 # A tree of its own for the 19 macros spans the strip with wires of up to 65 fF, and with global-route parasitics it
 # arrived 150 ps later than the tree stage estimated it, so that the macros read 134 ps of hold misses (grt-4). Fed
-# from a tap of the register tree beside it, each pin buffer has a short wire, and the separate tree is removed.
+# from a tap of the register tree beside it, each pin buffer has a short wire. Run it with placement parasitics:
+# after global routing, pins moved by connect and disconnect leave the parasitics inconsistent (EST-0104).
 # A tap qualifies when its driver's output arrives at least the pin buffer's own delay ahead of the target.
 proc hang_srams_on_tree {clock target} {
     set block [ord::get_db_block]
@@ -336,14 +337,20 @@ proc hang_srams_on_tree {clock target} {
         puts [format "  %s: %s fed from %s, %.1f um away" [$inst getName] [$buffer getName] \
             [$best getName] $best_distance]
     }
-    # Remove the separate SRAM tree, which now drives nothing, with every other buffer that drives nothing
+    # The separate SRAM tree now drives nothing: remove_unloaded_buffers takes it out
+    puts "  $moved SRAM pin buffers hung on the $clock tree"
+}
+
+# Remove every buffer that drives nothing, such as the separate SRAM tree once the macros hang on the register tree.
+# Run it in a session that has estimated no parasitics.
+proc remove_unloaded_buffers {} {
+    set block [ord::get_db_block]
     set removed 0
     set again 1
     while {$again} {
         set again 0
         foreach inst [$block getInsts] {
             set name [$inst getName]
-            # The SRAM tree's own cells, and any buffer that drives nothing once they are gone
             set master [[$inst getMaster] getName]
             if {![string match BUF* $master]} continue
             set output [$inst findITerm Y]
@@ -372,8 +379,9 @@ proc hang_srams_on_tree {clock target} {
             set again 1
         }
     }
-    puts "  $moved SRAM pin buffers hung on the $clock tree; $removed buffers without loads removed"
+    puts "Removed $removed buffers without loads"
 }
+
 
 # Delay each SRAM clock pin to the target, in stages of one cell
 proc delay_srams {clock target cell step} {

@@ -92,32 +92,41 @@ these long nets, while the global route is what detailed routing will follow. gr
 with a segmentation fault in its first clock pass (``insert_buffer`` before any
 ``detailed_placement`` in the session, inside ``dpl::Opendp::pointOffMacro``).
 
-The clock pass at global route (grt-5, grt-6, grt-7)
----------------------------------------------------
+The clock pass at global route (grt-5 to grt-8)
+-----------------------------------------------
 
 The global-route stage now balances clocks again on the routed wires (``GRT_CLOCK_PASS = 1``)
-before repair. Three tries shaped it:
+before repair. Four tries shaped it:
 
-- grt-5 delayed the early gates and leaves again, as at the tree stage, but with global-route
-  parasitics each inserted cell reroutes its nets at once (``est::IncrementalParasiticsGuard`` into
-  ``grt::GlobalRouter::updateDirtyRoutes``, read from a stack of the running process), and after
-  25 minutes the first pass had not ended. It was stopped; the gates and leaves keep the tree
+- grt-5 delayed the early gates and leaves again, as at the tree stage. With global-route
+  parasitics each inserted cell reroutes its nets at once (``est::IncrementalParasiticsGuard``
+  into ``grt::GlobalRouter::updateDirtyRoutes``, read from a stack of the running process), and
+  after 25 minutes the first pass had not ended. It was stopped; the gates and leaves keep the tree
   stage's balance.
-- grt-6 hung the SRAM pin buffers on the register tree and then stopped at the next estimate::
+- grt-6 hung each SRAM's pin buffer on a nearby net of the register tree (``hang_srams_on_tree``)
+  and removed the separate SRAM tree, then stopped at the next estimate::
 
       [ERROR EST-0104] inconsistent parasitics state
 
-  Moving a pin buffer's input by ``connect`` and ``disconnect`` goes round the router's
-  incremental updates. The lane is now routed again in full after that step.
-- A side session on the cts-7 database with placement parasitics showed the first tap choice,
-  the nearest tap that arrives early enough, clocking some macros at 287 ps against a target of
-  503 ps. The tap is now the nearest within 60 ps of the latest that qualifies, and with it the
-  same session read the SRAMs at 478.0 / 499.6 / 514.0 ps.
+- grt-7 kept the removed cells and routed the lane again in full after the move, and stopped with
+  the same error. Moving pins by ``connect`` and ``disconnect`` after parasitics from global
+  routes goes round the router's incremental updates, and a new route does not mend it.
+- A side session on cts-7 with placement parasitics showed the first tap choice, the nearest tap
+  that arrives early enough, clocking some macros at 287 ps against a target of 503 ps. The tap is
+  now the nearest within 60 ps of the latest that qualifies.
 
-grt-7 runs the pass on cts-7 (14 threads):
+So the SRAMs are hung on the register tree at the tree stage, after repair, where the placement
+estimate reads the short new wires well, and the global-route stage only adds delay cells to the
+SRAM clocks and the ctrl_clk root, through the incremental updates. For grt-8 the new tail of
+the tree stage ran on the cts-7 database in a session of its own (14 threads)::
 
-- a ``detailed_placement``, which sets up the placer that ``insert_buffer`` calls;
-- each SRAM's pin buffer hung on the nearest fitting net of the register tree, and the separate
-  SRAM tree removed (``hang_srams_on_tree``), then a full global route;
-- delay cells to bring the SRAM clocks to 30 ps ahead of the registers' mean;
-- ctrl_clk delayed at its root to meet clk at the crossing registers at both corners.
+    19 SRAM pin buffers hung on the clk tree
+    Removed 13 buffers without loads
+    12 BUFx4_ASAP7_75t_L cells ahead of the SRAM clock pins, target 503.46290393639083 ps
+    clk       all           13776    500.9    531.1    621.9    121.0   (SS)
+    clk       SRAM             19    485.3    504.7    523.6     38.2   (SS)
+    ctrl_clk against clk at the crossing registers: +3.8 ps (SS), +0.5 ps (FF)
+    worst slack max -87.35
+    worst slack min -1.59
+
+grt-8 then routed it globally with the clock pass and repair (14 threads).
