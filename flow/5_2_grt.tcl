@@ -37,7 +37,7 @@ report_worst_slack -min
 # Balance the SRAM clocks and ctrl_clk again with global-route parasitics
 # The tree stage balances with placement estimates and clock wires on M5, and with global routes ctrl_clk led clk
 # by 47 ps at the crossing registers (grt-4). Here the SRAM clocks are brought to 30 ps ahead of the registers' mean
-# and ctrl_clk is delayed to meet clk, measured on the routed wires. Each inserted cell reroutes its nets at once
+# and ctrl_clk is delayed to meet clk one stage at a time, measured on the routed wires. Each inserted cell reroutes its nets at once
 # through the router's incremental updates, so this pass adds tens of cells, not thousands: the gates and leaves
 # keep the tree stage's balance (grt-5 did not finish their pass in 25 minutes). Moving pins by connect and
 # disconnect in this session leaves the parasitics inconsistent (EST-0104, grt-6, grt-7), so the SRAMs are hung on
@@ -48,7 +48,7 @@ if {$::env(GRT_CLOCK_PASS)} {
     detailed_placement
     set sram_target [expr {[clock_mean clk slow] - 30.0}]
     delay_srams clk $sram_target BUFx4_ASAP7_75t_L 28.0
-    balance_control_clock
+    trim_control_clock
     estimate_parasitics -global_routing
     report_clock_balance
     report_clock_slew

@@ -399,3 +399,46 @@ proc delay_srams {clock target cell step} {
         puts "  $cells $cell cells ahead of the SRAM clock pins, target $target ps"
     }
 }
+
+# Trim the ctrl_clk offset at its root one stage at a time, measuring after each
+# balance_control_clock measures its steps with seven stages, which suits the tree stage's 360 ps. At global route
+# the offset was only 35 ps, and those stages alone left ctrl_clk 104 ps late (grt-8). Here each stage is the cell
+# whose expected step leaves the smaller offset at the worse corner, and its step is measured again once it is in.
+# Stages are only added, and the loop ends when no cell would make the worse corner better.
+proc trim_control_clock {} {
+    set block [ord::get_db_block]
+    clock_estimate
+    set crossing [crossing_instances]
+    set core_means [crossing_means clk $crossing]
+    set dbu [$block getDbUnitsPerMicron]
+    set root_box [[lindex [[$block findBTerm ctrl_clk] getBPins] 0] getBBox]
+    set location [list [expr {[$root_box xMax] / double($dbu) + 2.0}] [expr {[$root_box yMin] / double($dbu)}]]
+    # Steps at SS and FF in ps, read from the delay chain of grt-8
+    set steps [dict create \
+        BUFx4_ASAP7_75t_SL {slow 19.8 fast 13.0} \
+        BUFx4_ASAP7_75t_L {slow 24.2 fast 13.9} \
+        BUFx2_ASAP7_75t_SL {slow 14.5 fast 8.8}]
+    set offsets [crossing_offsets $crossing $core_means]
+    for {set stage 0} {$stage < 20} {incr stage} {
+        set now [expr {max(abs([dict get $offsets slow]), abs([dict get $offsets fast]))}]
+        set best ""
+        set best_worst $now
+        dict for {cell step} $steps {
+            set worst [expr {max(abs([dict get $offsets slow] + [dict get $step slow]), \
+                abs([dict get $offsets fast] + [dict get $step fast]))}]
+            if {$worst < $best_worst - 0.5} {
+                set best $cell
+                set best_worst $worst
+            }
+        }
+        if {$best eq ""} break
+        delay_control_clock 1 $best $location
+        set after [crossing_offsets $crossing $core_means]
+        foreach corner {slow fast} {
+            dict set steps $best $corner [expr {[dict get $after $corner] - [dict get $offsets $corner]}]
+        }
+        puts [format "  added %s: %+.1f ps slow, %+.1f ps fast" $best [dict get $after slow] [dict get $after fast]]
+        set offsets $after
+    }
+    return $offsets
+}

@@ -129,4 +129,28 @@ the tree stage ran on the cts-7 database in a session of its own (14 threads)::
     worst slack max -87.35
     worst slack min -1.59
 
-grt-8 then routed it globally with the clock pass and repair (14 threads).
+grt-8 then routed it globally (14 threads). Before its clock pass, with global-route
+parasitics::
+
+    clk       all           13776    531.0    569.3    668.0    137.0   (SS)
+    clk       SRAM             19    505.5    549.5    629.7    124.2   (SS)
+    ctrl_clk against clk at the crossing registers: -34.5 ps (SS), -28.8 ps (FF)
+    clk clock-pin slew at slow: worst 91.0 ps at u_segment.x_slot_data[231]$_DFF_P_/CLK, 49 of 13776 pins over 60 ps
+    worst slack max -188.59
+    worst slack min -43.54
+
+Hold at the macros went from -134.3 ps (grt-4) to -43.5 ps at worst over the lane. Setup before
+repair is unchanged at -189 ps. The clock pass then ran the tree stage's ctrl_clk balancing,
+which measures the step of each cell with seven stages in all. That suits the tree stage's
+360 ps, but here it overshot, and the pass cannot take stages out::
+
+    ctrl_clk against clk at the crossing registers: -34.5 ps slow, -28.8 ps fast
+    ctrl_clk against clk at the crossing registers: -14.7 ps slow, -15.8 ps fast
+    ctrl_clk against clk at the crossing registers: +26.4 ps slow, +10.6 ps fast
+    ctrl_clk against clk at the crossing registers: +74.7 ps slow, +38.7 ps fast
+    ctrl_clk against clk at the crossing registers: +103.6 ps slow, +56.2 ps fast
+
+grt-8 was stopped there. The global-route stage now trims ctrl_clk one stage at a time
+(``trim_control_clock``): each stage is the cell whose step, taken from the steps above and
+measured again once in, leaves the smaller offset at the worse corner. grt-9 runs it on the same
+database (14 threads).

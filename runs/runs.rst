@@ -228,3 +228,23 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - not run
      - 12,785
      - :doc:`cts-6`
+   * - grt-7
+     - e6b2887 (scripts after ff8213b), THREADS=14
+     - global route of cts-7; clock pass stopped by EST-0104
+     - -189.1 (no repair)
+     - not reached
+     - -134.3
+     - 0
+     - not run
+     - 12,785
+     - :doc:`cts-6`
+   * - grt-8
+     - e6b2887 (scripts 18a65bd), THREADS=14
+     - SRAMs hung on the register tree, global route; stopped after the ctrl_clk pass overshot
+     - -188.6 (no repair)
+     - not reached
+     - -43.5
+     - 0
+     - not run
+     - 12,785
+     - :doc:`cts-6`
