@@ -152,5 +152,42 @@ which measures the step of each cell with seven stages in all. That suits the tr
 
 grt-8 was stopped there. The global-route stage now trims ctrl_clk one stage at a time
 (``trim_control_clock``): each stage is the cell whose step, taken from the steps above and
-measured again once in, leaves the smaller offset at the worse corner. grt-9 runs it on the same
-database (14 threads).
+measured again once in, leaves the smaller offset at the worse corner.
+
+grt-9 (the global route that the lane is routed from)
+-----------------------------------------------------
+
+grt-9 ran the stage with the trimmed ctrl_clk pass on the same database (14 threads, scripts of
+ecccdaf)::
+
+    added BUFx4_ASAP7_75t_L: -11.0 ps slow, -15.0 ps fast
+    added BUFx2_ASAP7_75t_SL: +3.4 ps slow, -6.2 ps fast
+    [INFO RSZ-0094] Found 1574 endpoints with setup violations.
+       0* | ... | -188.592 | -67816.2 | ...
+    final | ... | -157.692 | -65867.9 | ...
+    [INFO RSZ-0046] Found 978 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+    5_2_grt setup at slow: WNS -159.2 ps, TNS -75480.1 ps
+    5_2_grt hold at fast: WNS -25.1 ps, TNS -25.1 ps
+    5_2_grt utilization: 53.5% (86251 cells, 12912 um2, macros 12968 um2, core 48351 um2)
+
+Global routing ended without overflow. ctrl_clk now meets clk within 10 ps at both corners with
+global-route parasitics. Setup repair took four minutes and stopped at -157.7 ps. The worst path
+shows what limits it::
+
+    clkbuf_leaf_105_clk/Y          514.4
+    3 x BUFx4 (tree-stage delay cells)   598.1
+    u_decode_skid.u_main_gate.u_icg_split15/GCLK -> split_slot_data[213]/CLK   626.6 (launch)
+    place11220/Y (BUFx12f)   110.9 ps,  _62237_/Y (OR3x1)   140.4 ps   (wire across the strip)
+    u_segment.u_hold_gate.u_icg_split107/GCLK -> u_segment.hold_near_count[238]/CLK  1511.8 - 1000 (capture)
+    -159.2 ps
+
+The launching register's clock arrives 115 ps after the capturing one's. The tree stage put three
+delay cells ahead of that gate to meet a placement-estimated target of 533 ps, and with routes its
+branch came out late while the capture branch came out early: the skew that the tree stage
+balanced with placement estimates does not hold with global routes (clk 531.0 / 569.3 / 668.0 ps
+at SS). With no skew the path would miss by about 44 ps, in the wire from ``split_slot_data`` to
+the segment stage. The next step is a skew pass measured on global routes but applied in a
+session without them (decided from one measurement, with delay cells added to early gates and
+removed from late ones), since inserting cells one by one with global-route parasitics is too
+slow (grt-5) and moving pins there stops the estimator (grt-6, grt-7).

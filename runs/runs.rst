@@ -248,3 +248,23 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - not run
      - 12,785
      - :doc:`cts-6`
+   * - grt-9
+     - e6b2887 (scripts ecccdaf), THREADS=14
+     - global route of cts-7 with SRAMs on the register tree, clock pass and repair
+     - -159.2
+     - -75,480
+     - -25.1
+     - 0
+     - not run
+     - 12,912
+     - :doc:`cts-6`
+   * - route-2
+     - e6b2887 (scripts ecccdaf), THREADS=14
+     - detailed route, extraction, GDS and full sign-off of grt-9
+     - -210.0 (sign-off)
+     - -108,500 (sign-off)
+     - -24.5 (func FF); -50.1 (shift SS)
+     - 0
+     - 0
+     - 12,912
+     - :doc:`route-2`

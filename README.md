@@ -9,15 +9,14 @@ with anomaly flags. The lane is a long, narrow strip between the parser cluster 
 matcher array (south), implemented flat in ASAP7 at 1.0 GHz with 19 SRAM macros and about 58,000
 standard cells.
 
-![Placed lane of the frozen RTL, run place-7 (e6b2887)](runs/layout.png)
+![Routed lane of the frozen RTL, run route-2 (e6b2887, scripts ecccdaf)](runs/layout.png)
 
 **Status: not signed off.** The RTL is frozen at e6b2887 and the outline with it. The flow runs
-from synthesis through the clock tree and global routing at full size, with full scan and split
-clock gates, and detailed routing of the frozen RTL (route-1) had started but not finished when
-this was written. No full `signoff run` of the frozen RTL has finished, so no run has reached
-`SIGNOFF PASS`. Setup and hold miss badly with global-route parasitics because the clock-gate
-clones drive their registers without a tree (see `runs/route-1.rst`). The open items stand in
-`signoff/pending`.
+from synthesis to GDS at full size, with full scan, clock gates split into clones of eight
+registers on ICGx4, SRAMs clocked from the register tree, and a ctrl_clk balance measured on
+global routes. Setup misses by about 160 ps with global-route parasitics (grt-9), mainly because
+the skew that the clock-tree stage balances with placement estimates opens up to 115 ps once
+routed (see `runs/cts-6.rst`). The routed lane (route-2) has no router violations, passes drc, lvs, ir, power and 21 more checks of a full `signoff run`, and fails slack, clocks, electrical and record (see `runs/route-2.rst`); `runs/signoff.csv` holds its figures. The open items stand in `signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -34,16 +33,16 @@ outline computed from it (cells and macros at 47% of the core, about 4:1) is fix
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS -30.8 ps after placement (gates clocked 70 ps early); -112.0 ps after the clock tree; -318.0 ps, TNS -101,105 ps with global-route parasitics before repair | place-7, cts-5, grt-3, e6b2887 |
-| Control clock | 500 MHz, derived 2:1 | met; trees +0.5 ps (SS) and -0.4 ps (FF) apart at the crossing registers as the tree stage estimates them, -28.0 and -25.3 ps with global-route parasitics (target within 10 ps) | cts-5, grt-3, e6b2887 |
-| Hold | 8 ps at FF | -27.0 ps after the clock tree (132 hold buffers); -145.4 ps with global-route parasitics before repair | cts-5, grt-3, e6b2887 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS -53.3 ps after placement (gates clocked 70 ps early); -87.3 ps after the clock tree; -159.2 ps, TNS -75,480 ps with global-route parasitics after repair; -210.0 ps at SS after extraction in the full `signoff run` (1,864 endpoints); the flow's own extracted report read -33.5 ps, TNS -98.9 ps | place-8, cts-7, grt-9, route-2; e6b2887, scripts ecccdaf |
+| Control clock | 500 MHz, derived 2:1 | met; trees +3.4 ps (SS) and -6.2 ps (FF) apart at the crossing registers with global-route parasitics (target within 10 ps); -2.8 ps (SS) and -12.0 ps (FF) after extraction, so the 10 ps target is missed at FF | grt-9, route-2; e6b2887, scripts ecccdaf |
+| Hold | 8 ps at FF | +5.4 ps after the clock tree (9,269 hold buffers); -25.1 ps at one endpoint with global-route parasitics after repair; -24.5 ps at FF in func and -50.1 ps at SS in shift after extraction (`signoff run`) | cts-7, grt-9, route-2; e6b2887, scripts ecccdaf |
 | Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles (`bench_uri_cycles`) | signoff bench, e6b2887 |
 | Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles on all 16 banks, 476 reads (`scripts/readout_latency.sh`, RTL); not yet on the final netlist | e6b2887 |
-| Cells | about 50,000, `EVENTS_PER_CYCLE` set within 2 to 6 to come nearest | 60,358 at 2 after synthesis; 82,598 with scan, clock tree and repair | place-7, cts-5, e6b2887 |
+| Cells | about 50,000, `EVENTS_PER_CYCLE` set within 2 to 6 to come nearest | 60,358 at 2 after synthesis; 86,251 with scan, split gates, clock tree, hold buffers and repair | place-7, grt-9, e6b2887 |
 | Outline | about 4:1, 47%, fixed at RTL freeze | see above | place-7, e6b2887 |
-| Vt mix | SLVT at most 35% of cells | 0.0% (10 SLVT cells of 82,598, in the `ctrl_clk` delay chain; `scripts/vt_mix.py`) | grt-3, e6b2887 |
-| Signal layers | M1 to M7, M8 and M9 power | global route on M2 to M7 (clocks on M4 to M7) without overflow; detailed route at 96 violations after 11 rounds, still running | grt-3, route-1, e6b2887 |
-| Static IR drop | within 3% per rail | not run yet (needs the routed database) | |
+| Vt mix | SLVT at most 35% of cells | 0.0% (12 SLVT cells of 86,251, in the `ctrl_clk` delay chain; `scripts/vt_mix.py`) | grt-9, e6b2887, scripts ecccdaf |
+| Signal layers | M1 to M7, M8 and M9 power | global route on M2 to M7 (clocks on M4 to M7) without overflow; detailed route with 0 violations after 16 rounds; `signoff` drc and lvs pass | grt-9, route-2; e6b2887, scripts ecccdaf |
+| Static IR drop | within 3% per rail | `signoff` ir passes (static, supplies over the M9 pins; SRAM power from Liberty only, an estimate) | route-2, e6b2887, scripts ecccdaf |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | pass; 99.6% and 99.4%; 29 of 30 and 20 of 20 | signoff, b12536d |
 | Scan | full scan, 8 chains, never mixing clocks | 7 chains on `clk` and 1 on `ctrl_clk`; shift simulation passes on a clock-tree netlist | place-4 and later |
 
