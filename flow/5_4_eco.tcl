@@ -58,6 +58,9 @@ repair_timing -hold -hold_margin 15
 # Place what changed and route its nets again
 place_changed_cells $snapshot
 global_route -end_incremental -verbose
+
+# Repair the slews of the new nets on their global routes
+repair_new_net_slews $::env(BUILD_DIR)/5_3_route.spef 15
 unroute_all_nets
 eco_detailed_route $reports 2
 

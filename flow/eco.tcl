@@ -195,17 +195,35 @@ proc port_register_pins {clock} {
 }
 
 # Slow-corner clock arrival at the pin of a database terminal, in ps
-proc iterm_arrival {iterm clock} {
+proc iterm_arrival {iterm clock {corner slow}} {
     set pin [sta::find_pin [string map {\\ ""} [$iterm getName]]]
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $arrivals $clock slow]} {
+    if {![dict exists $arrivals $clock $corner]} {
         return ""
     }
-    return [sta::time_sta_ui [dict get $arrivals $clock slow]]
+    return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+}
+
+# Whether a clock net can take one more register without a slow edge
+# A net driven by a repeater that placement's repair put on a long clock wire (max_length*), or one whose edge is
+# already over 70 ps at the slow corner (about the specification's 60 ps at typical), is refused: route-3 and route-4
+# put three registers on such a repeater's wire and read 499 and 127 ps of clock slew there.
+proc clock_net_takes_load {net sink} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match max_length* [[$driver getInst] getName]]} {
+        return 0
+    }
+    set pin [sta::find_pin [string map {\\ ""} [$sink getName]]]
+    if {[get_property $pin slew_max] > 70.0} {
+        return 0
+    }
+    return 1
 }
 
 # Clock late port registers earlier by a stage of the tree at a time
-# Sign-off holds each port register within 50 ps of the clock's mean register arrival. The clock input of a late
+# Sign-off holds each port register within 50 ps of the clock's mean register arrival at every corner; a group moves
+# when it is late at the slow or the fast corner (21 port registers missed at FF in route-4), by steps that keep it
+# inside the window at both. The clock input of a late
 # register, or of the gate clone ahead of it, moves to the input net of the buffer that drives it, which takes out
 # that buffer's delay. A buffer left without load is removed. Every step is chosen from the extracted timing before
 # any edit, and no step takes the earliest port register of a group below the window. Delay cells that drive only
@@ -215,43 +233,67 @@ proc advance_late_port_registers {clock margin} {
     set block [ord::get_db_block]
     sta::worst_slack_cmd max
     set latencies [clock_latencies $clock]
-    lassign [latency_summary $latencies slow] count minimum mean maximum
-    set high [expr {$mean + $margin}]
-    set low [expr {$mean - $margin}]
+    set corners {slow fast}
+    foreach corner $corners {
+        lassign [latency_summary $latencies $corner] count minimum mean maximum
+        dict set high $corner [expr {$mean + $margin}]
+        dict set low $corner [expr {$mean - $margin}]
+    }
 
     # Group the port registers by the cell whose clock input moves
     set groups {}
     set movers {}
     foreach pin_name [port_register_pins $clock] {
-        if {![dict exists $latencies $pin_name slow]} continue
+        if {![dict exists $latencies $pin_name slow] || ![dict exists $latencies $pin_name fast]} continue
         set register [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
         set mover $register
         set driver [[[$register findITerm CLK] getNet] getFirstOutput]
         if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
             set mover [$driver getInst]
         }
-        dict lappend groups [$mover getName] [dict get $latencies $pin_name slow]
+        foreach corner $corners {
+            dict lappend groups [$mover getName] $corner [dict get $latencies $pin_name $corner]
+        }
         dict set movers [$mover getName] $mover
     }
 
     # Choose the stages to take out of each late group
     set moves {}
-    dict for {name times} $groups {
-        set late [expr {[tcl::mathfunc::max {*}$times] - $high}]
-        set room [expr {[tcl::mathfunc::min {*}$times] - $low}]
-        if {$late <= 0} continue
+    dict for {name entries} $groups {
+        set times {slow {} fast {}}
+        foreach {corner time} $entries {
+            dict lappend times $corner $time
+        }
+        set late {}
+        set room {}
+        set start {}
         set input [[dict get $movers $name] findITerm CLK]
-        set start [iterm_arrival $input $clock]
+        foreach corner $corners {
+            dict set late $corner [expr {[tcl::mathfunc::max {*}[dict get $times $corner]] - [dict get $high $corner]}]
+            dict set room $corner [expr {[tcl::mathfunc::min {*}[dict get $times $corner]] - [dict get $low $corner]}]
+            dict set start $corner [iterm_arrival $input $clock $corner]
+        }
+        # A group moves when it is late at either corner, and never below the window at either
+        if {[dict get $late slow] <= 0 && [dict get $late fast] <= 0} continue
         set net [$input getNet]
-        set gained 0.0
+        set gained {slow 0.0 fast 0.0}
         set shared 0
-        while {$gained < $late && !$shared} {
+        while {([dict get $gained slow] < [dict get $late slow] || [dict get $gained fast] < [dict get $late fast]) \
+                && !$shared} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
             set shared [expr {[llength [$net getITerms]] > 2}]
             set buffer_input [[$driver getInst] findITerm A]
-            set gain [expr {$start - [iterm_arrival $buffer_input $clock]}]
-            if {$gain > $room} break
+            set gain {}
+            set fits 1
+            foreach corner $corners {
+                dict set gain $corner [expr {[dict get $start $corner] - [iterm_arrival $buffer_input $clock $corner]}]
+                if {[dict get $gain $corner] > [dict get $room $corner]} {
+                    set fits 0
+                }
+            }
+            if {!$fits} break
+            if {![clock_net_takes_load [$buffer_input getNet] $buffer_input]} break
             set gained $gain
             set net [$buffer_input getNet]
         }
@@ -387,4 +429,174 @@ proc unroute_all_nets {} {
         }
     }
     puts "ECO routing: $destroyed signal wires destroyed"
+}
+
+# Read the RVT views of the logic and sequential cells at both corners
+# The platform reads RVT buffers only, for the port driver; the hold swap needs the rest. Reading them adds cells that
+# nothing uses yet.
+proc read_rvt_views {} {
+    global lib_dir
+    foreach {corner tag} {slow SS fast FF} {
+        foreach group {SIMPLE AO OA} {
+            # The kit holds two fast SIMPLE views; the older one matches the date of the others.
+            read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_RVT_${tag}_nldm_*.lib.gz]] 0]
+        }
+        read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_*.lib]
+    }
+}
+
+# Pins that break a slew limit, from the electrical report's violators
+proc slew_violating_pins {name} {
+    set log [file join $::env(BUILD_DIR) reports $name.rpt]
+    file mkdir [file dirname $log]
+    report_check_types -max_slew -violators > $log
+    set pins {}
+    set handle [open $log]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line found name]} {
+            lappend pins $name
+        }
+    }
+    close $handle
+    return $pins
+}
+
+# The cell that drives the net of a pin, or an empty string at a port
+proc pin_driver_instance {pin_name} {
+    set pin [get_pins $pin_name]
+    if {![llength $pin]} {
+        return ""
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+        return [get_cells -of_objects $driver]
+    }
+    return ""
+}
+
+# Swap the LVT drivers of nets that break the slew limit to SLVT
+# An SLVT cell drives more current than its LVT twin in the same footprint, so its edges are sharper and no wire
+# changes. The swap leaves alone what it cannot help: cells already on SLVT and cells without a twin.
+proc swap_slew_drivers {} {
+    set pins [slew_violating_pins slew_before_swap]
+    set drivers {}
+    foreach pin_name $pins {
+        set inst [pin_driver_instance $pin_name]
+        if {$inst eq ""} continue
+        dict set drivers [get_full_name $inst] $inst
+    }
+    set swapped {}
+    dict for {name inst} $drivers {
+        set master [get_property [get_lib_cells -of_objects $inst] name]
+        if {![regexp {_ASAP7_75t_(L|R)$} $master]} continue
+        set twin [lindex [get_lib_cells [regsub {_(L|R)$} $master _SL]] 0]
+        if {![llength $twin]} continue
+        replace_cell $inst $twin
+        lappend swapped $name
+    }
+    puts [format "slew swap: %d pins over the limit, %d drivers, %d swapped to SLVT, %d pins over after it" \
+        [llength $pins] [dict size $drivers] [llength $swapped] [llength [slew_violating_pins slew_after_swap]]]
+    return $swapped
+}
+
+# Combinational cells on the data part of a hold path that can be made slower, endpoint first
+proc hold_path_cells {path_end} {
+    set found {}
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+        if {[get_property $pin is_register_clock]} break
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [$pin instance]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        set master [get_property [get_lib_cells -of_objects $inst] name]
+        if {![regexp {_ASAP7_75t_(L|SL)$} $master]} continue
+        if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC|TIE)} $master]} continue
+        lappend found [list $inst $pin]
+    }
+    return $found
+}
+
+# Make the cells of failing hold paths slower by one Vt step, SLVT to LVT or LVT to RVT
+# The swap changes no footprint and no wire. A cell is taken only where its setup slack at the slow corner keeps the
+# given margin and its output edge stays sharp, and at most two cells a path each pass, those with the most setup
+# slack first. A pass that leaves a cell's output with less setup slack than zero is undone for that cell.
+proc swap_hold_vt {setup_margin slew_limit passes {keep {}}} {
+    set total 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set ends [find_timing_paths -path_delay min -scenes {fast slow} -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max 0]
+        if {![llength $ends]} break
+        # Take every path's cells before reading any slack: a new search frees the path ends.
+        set paths [lmap path_end $ends { hold_path_cells $path_end }]
+        set chosen {}
+        foreach cells $paths {
+            set options {}
+            foreach entry $cells {
+                lassign $entry inst pin
+                set name [get_full_name $inst]
+                if {[dict exists $chosen $name] || $name in $keep} continue
+                set setup [get_property $pin slack_max]
+                if {$setup < $setup_margin} continue
+                if {[get_property $pin slew_max] > $slew_limit} continue
+                lappend options [list $setup $name $inst $pin]
+            }
+            foreach option [lrange [lsort -real -decreasing -index 0 $options] 0 1] {
+                lassign $option setup name inst pin
+                dict set chosen $name [list $inst $pin]
+            }
+        }
+        set swapped {}
+        dict for {name entry} $chosen {
+            lassign $entry inst pin
+            set master [get_property [get_lib_cells -of_objects $inst] name]
+            if {[string match *_SL $master]} {
+                set slower [regsub {_SL$} $master _L]
+            } else {
+                set slower [regsub {_L$} $master _R]
+            }
+            # The kit's fast and slow RVT views of XOR2, XNOR2 and HAxp5 differ in their arcs, and the timer stops
+            # on a cell swapped to them.
+            if {[regexp {^(XOR2|XNOR2|HAxp5)} $slower] && [string match *_R $slower]} continue
+            set twin [lindex [get_lib_cells $slower] 0]
+            if {![llength $twin]} continue
+            replace_cell $inst $twin
+            lappend swapped [list $inst $master $pin]
+        }
+        # Undo the swaps whose output now misses setup
+        set undone 0
+        foreach entry $swapped {
+            lassign $entry inst master pin
+            if {[get_property $pin slack_max] < 0} {
+                replace_cell $inst [lindex [get_lib_cells $master] 0]
+                incr undone
+            }
+        }
+        set kept [expr {[llength $swapped] - $undone}]
+        incr total $kept
+        puts [format "hold vt pass %d: %d failing endpoints, %d cells slowed, %d undone, hold WNS %s ps fast, %s ps slow, setup WNS %s ps" \
+            $pass [llength $paths] $kept $undone \
+            [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 1] \
+            [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] min] 1] \
+            [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 1]]
+        if {!$kept} break
+    }
+    puts "hold vt swap: $total cells slowed by one Vt step"
+}
+
+# Repair the slew of nets that the repair created, on their global routes
+# repair_design and repair_timing run on the extracted wires, where a new net has no wire at all (EST-0027), so their
+# new buffers were sized for their pins alone and 161 pins broke the slew limit once routed (route-4). Here every net
+# is estimated from its global route, the extracted wires are read again over the nets that they still match, and
+# repair_design fixes what breaks the limit; cells that it adds or resizes are placed as in the repair above. The
+# global routes read faster than the extracted wires (route-2), hence the margin.
+proc repair_new_net_slews {spef margin} {
+    estimate_parasitics -global_routing
+    read_routed_spef $spef
+    set before [llength [slew_violating_pins slew_global_route_before]]
+    global_route -start_incremental
+    set snapshot [netlist_snapshot]
+    repair_design -slew_margin $margin
+    place_changed_cells $snapshot
+    global_route -end_incremental -verbose
+    set after [llength [slew_violating_pins slew_global_route_after]]
+    puts "slew repair on global routes: $before pins over the limit before, $after after"
 }
