@@ -585,11 +585,13 @@ proc swap_hold_vt {setup_margin slew_limit passes {keep {}}} {
 # Repair the slew of nets that the repair created, on their global routes
 # repair_design and repair_timing run on the extracted wires, where a new net has no wire at all (EST-0027), so their
 # new buffers were sized for their pins alone and 161 pins broke the slew limit once routed (route-4). Here every net
-# is estimated from its global route, the extracted wires are read again over the nets that they still match, and
-# repair_design fixes what breaks the limit; cells that it adds or resizes are placed as in the repair above. The
-# global routes read faster than the extracted wires (route-2), hence the margin.
+# is estimated from its placed pins, the extracted wires are read again over the nets that they still match, and
+# repair_design fixes what breaks the limit; cells that it adds or resizes are placed as in the repair above, and
+# their nets routed globally. Estimates from the global routes stop on nets that the incremental route rerouted
+# (RSZ-0074, "found route to 1 pins, expected 3"), so the placed pins serve. The margin allows for estimates that read
+# faster than the extracted wires.
 proc repair_new_net_slews {spef margin} {
-    estimate_parasitics -global_routing
+    estimate_parasitics -placement
     read_routed_spef $spef
     set before [llength [slew_violating_pins slew_global_route_before]]
     global_route -start_incremental
