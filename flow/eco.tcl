@@ -499,7 +499,10 @@ proc swap_slew_drivers {} {
     return $swapped
 }
 
-# Combinational cells on the data part of a hold path that can be made slower, endpoint first
+# Cells on the data part of a hold path that can be made slower, endpoint first
+# The launching flop counts: a scan path from one flop's output straight into the next flop's SI has no other cell
+# (route-5: fetch_row[0] to u_banks.write_slice_data[192]/SI, -19.7 ps), and a slower clock-to-output is its only
+# metal-free cure.
 proc hold_path_cells {path_end} {
     set found {}
     foreach pin [lrange [[$path_end path] pins] 1 end] {
@@ -509,7 +512,7 @@ proc hold_path_cells {path_end} {
         if {$inst eq "NULL" || $inst eq ""} continue
         set master [get_property [get_lib_cells -of_objects $inst] name]
         if {![regexp {_ASAP7_75t_(L|SL)$} $master]} continue
-        if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC|TIE)} $master]} continue
+        if {[regexp {^(ICG|DHL|DLL|ASYNC|TIE)} $master]} continue
         lappend found [list $inst $pin]
     }
     return $found
