@@ -290,11 +290,11 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - :doc:`route-4`
    * - route-5
      - e6b2887 (scripts 3640f0d to the first route, 412ef89 after it), THREADS=14
-     - rebuild from an empty build folder; repair on extracted wires with slew repair of new nets, second detailed route with 0 violations after 33 rounds; Vt, final, GDS and sign-off in progress at this record
-     - -209.9 at the first route (flow's report, as route-2)
-     - -108,530 at the first route
-     - -20.8 (func FF) at the first route
+     - rebuild from an empty build folder; repair on extracted wires with slew repair of new nets, second detailed route, Vt pass for setup, slew and hold, GDS and full sign-off
+     - -24.7 (sign-off)
+     - -71 (sign-off)
+     - -19.7 (func and shift SS); -19.6 (FF)
      - 0
-     - 0 after each route
-     - 13,266 (repair stage)
+     - 0
+     - 13,266
      - :doc:`route-5`

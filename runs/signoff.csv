@@ -1,15 +1,15 @@
 name,figure,value
 urc_lane,bench_uri_cycles,15
-urc_lane,cell_area_um2,13241.8
+urc_lane,cell_area_um2,13266.5
 urc_lane,core_area_um2,48350.5
 urc_lane,die_area_um2,50741.2
 urc_lane,excepted_endpoints,8
 urc_lane,exceptions,6
-urc_lane,hold_slack_ns,-0.020574
+urc_lane,hold_slack_ns,-0.019717
 urc_lane,max_delays_ns,1
 urc_lane,period_ns,1
-urc_lane,power_mw,147.593
-urc_lane,setup_slack_ns,-0.031761
+urc_lane,power_mw,147.57
+urc_lane,setup_slack_ns,-0.02467
 urc_lane,synth_cells,60358
 urc_lane,timed_endpoints,63810
-urc_lane,wire_length_um,968664
+urc_lane,wire_length_um,969435

@@ -9,17 +9,18 @@ with anomaly flags. The lane is a long, narrow strip between the parser cluster 
 matcher array (south), implemented flat in ASAP7 at 1.0 GHz with 19 SRAM macros and about 58,000
 standard cells.
 
-![Routed lane of the frozen RTL after repair on extracted wires, run route-4 (e6b2887, scripts a5c57f7)](runs/layout.png)
+![Routed lane of the frozen RTL after repair on extracted wires, run route-5 (e6b2887, scripts 412ef89)](runs/layout.png)
 
 **Status: not signed off.** The RTL is frozen at e6b2887 and the outline with it. The flow runs
 from synthesis to GDS at full size, with full scan, clock gates split into clones of eight
 registers on ICGx4, SRAMs clocked from the register tree, and repair stages on the extracted
 wires of the routed lane: they swap failing logic to SLVT, move late port registers up the clock
-tree, repair slew, setup and hold, route the lane again and swap once more. The latest full
-`signoff run` (route-4) ends in `SIGNOFF FAIL`: 24 checks pass, routing fails on one spacing
-violation that the router left, and slack (setup -31.8 ps, hold -20.6 ps), clocks and
-electrical stay open (see `runs/route-4.rst`). `runs/signoff.csv` holds its figures, and the
-open items stand in `signoff/pending`.
+tree, repair slew, setup and hold, route the lane again and swap Vt once more for setup, slew
+and hold. The latest full `signoff run` (route-5, rebuilt from an empty build folder) ends in
+`SIGNOFF FAIL`: 24 checks pass, the lane routes clean (routing failed only on a pending row
+that is now removed), and slack (setup -24.7 ps, hold -19.7 ps), clocks and electrical stay
+open (see `runs/route-5.rst`). `runs/signoff.csv` holds its figures, and the open items stand
+in `signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -36,18 +37,18 @@ outline computed from it (cells and macros at 47% of the core, about 4:1) is fix
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | -210.0 ps, TNS -108.5 ns after extraction (route-2); -31.8 ps, TNS -155 ps, 17 endpoints after repair on extracted wires (`signoff run`) | route-2, e6b2887, scripts ecccdaf; route-4, e6b2887, scripts a5c57f7 |
-| Control clock | 500 MHz, derived 2:1 | met; trees +2.2 ps (SS) and -7.4 ps (FF) apart at the crossing registers after extraction, within the 10 ps target (`scripts/clock_balance_check.tcl`) | route-4, e6b2887, scripts a5c57f7 |
-| Hold | 8 ps at FF | -20.6 ps at FF in func (37 endpoints) and shift (41 endpoints) (`signoff run`) | route-4, e6b2887, scripts a5c57f7 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | -210.0 ps, TNS -108.5 ns after extraction (route-2); -24.7 ps, TNS -71 ps, 9 endpoints after repair on extracted wires (`signoff run`) | route-2, e6b2887, scripts ecccdaf; route-5, e6b2887, scripts 412ef89 |
+| Control clock | 500 MHz, derived 2:1 | met; trees +1.5 ps (SS) and -7.2 ps (FF) apart at the crossing registers after extraction, within the 10 ps target (`scripts/clock_balance_check.tcl`) | route-5, e6b2887, scripts 412ef89 |
+| Hold | 8 ps at FF | -19.7 ps at SS and -19.6 ps at FF in func and shift (1 and 7 endpoints) (`signoff run`) | route-5, e6b2887, scripts 412ef89 |
 | Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles (`bench_uri_cycles`) | signoff bench, e6b2887 |
-| Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles on all 16 banks, 476 reads, on the RTL and the final netlist (`scripts/readout_latency.sh`) | route-4, e6b2887, scripts a5c57f7 |
-| Cells | about 50,000, `EVENTS_PER_CYCLE` set within 2 to 6 to come nearest | 60,358 at 2 after synthesis; 89,473 with scan, split gates, clock tree, hold cells and repair | place-7, route-4, e6b2887 |
+| Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles on all 16 banks, 476 reads, on the RTL and the final netlist (`scripts/readout_latency.sh`) | route-5, e6b2887, scripts 412ef89 |
+| Cells | about 50,000, `EVENTS_PER_CYCLE` set within 2 to 6 to come nearest | 60,358 at 2 after synthesis; 89,654 with scan, split gates, clock tree, hold cells and repair | place-7, route-5, e6b2887 |
 | Outline | about 4:1, 47%, fixed at RTL freeze | see above | place-7, e6b2887 |
-| Vt mix | SLVT at most 35% of cells | 6.4% (5,705 SLVT cells of 89,473; `scripts/vt_mix.py`) | route-4, e6b2887, scripts a5c57f7 |
-| Signal layers | M1 to M7, M8 and M9 power | global route on M2 to M7 (clocks on M4 to M7) without overflow; detailed route left 1 spacing violation at a bank pin, which `signoff` routing fails; `signoff` drc and lvs pass | route-4, e6b2887, scripts a5c57f7 |
-| Static IR drop | within 3% per rail | 2.1% in `signoff` ir (static, supplies over the M9 pins; SRAM power from Liberty only, an estimate) | route-4, e6b2887, scripts a5c57f7 |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | pass; 99.6% and 99.4%; 96.7% of mutants, 100% of control mutants | route-4 `signoff run`, e6b2887 |
-| Scan | full scan, 8 chains, never mixing clocks | 7 chains on `clk` and 1 on `ctrl_clk`; the shift simulation passes through all 8 chains (13,847 flops) on the final netlist | route-4, e6b2887, scripts a5c57f7 |
+| Vt mix | SLVT at most 35% of cells | 6.4% (5,731 SLVT cells of 89,654; `scripts/vt_mix.py`) | route-5, e6b2887, scripts 412ef89 |
+| Signal layers | M1 to M7, M8 and M9 power | global route on M2 to M7 (clocks on M4 to M7) without overflow; both detailed routes end with no violation (16 and 33 rounds); `signoff` drc and lvs pass | route-5, e6b2887, scripts 412ef89 |
+| Static IR drop | within 3% per rail | 2.1% in `signoff` ir (static, supplies over the M9 pins; SRAM power from Liberty only, an estimate) | route-5, e6b2887, scripts 412ef89 |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | pass; 99.6% and 99.4%; 96.7% of mutants, 100% of control mutants | route-4 `signoff run`, e6b2887; bench, coverage and mutants pass again in route-5 |
+| Scan | full scan, 8 chains, never mixing clocks | 7 chains on `clk` and 1 on `ctrl_clk`; the shift simulation passes through all 8 chains (13,847 flops) on the final netlist | route-5, e6b2887, scripts 412ef89 |
 
 The cell count is above the planned 50,000 at every setting of `EVENTS_PER_CYCLE`. The segment
 stage took about 20,000 cells to meet 1.0 GHz (see `runs/place-2.rst`), two skid buffers cut the
