@@ -115,7 +115,9 @@ Sign-off
     SIGNOFF FAIL urc_lane (not signed off): 24 passed; failed: routing; open: slack, clocks, electrical
 
 The routing check fails only on the pending row that route-4 needed: the lane now routes clean,
-and the row is removed. Power reads 147.6 mW and IR drop 2.11%, both estimates on the
+and the row is removed. ``signoff run signoff/urc_lane.toml --only routing`` on the same build,
+with the row gone, reads ``PASS  routing      6 of 6 items passed``; the other checks were not
+run again. Power reads 147.6 mW and IR drop 2.11%, both estimates on the
 typical-only SRAM views. Every project check passes: scan shift through 8 chains (13,847
 flops), the four-state reset run, floorplan, Vt mix (SLVT 6.4% of 89,654 cells), clock balance
 (ctrl_clk +1.5 ps at SS and -7.2 ps at FF against clk) and read-out in 3 cycles on all 16 banks.
