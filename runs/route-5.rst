@@ -174,3 +174,32 @@ What limits it
   at SS cleared the worst clock-pin slews (126.8 to 68.9 ps) but left 30 port registers late at
   every corner, ``u_counters.command_seen[0]`` by 107 ps. Those registers need a clock net of
   their own from an earlier stage, not a climb onto an existing one.
+
+route-5b: the Vt stage of fcf0935 on route-5's repair-stage database
+--------------------------------------------------------------------
+
+The Vt stage of fcf0935, whose hold pass also takes the launching flop, ran on route-5's
+``5_4_eco.odb`` and its SPEF in a build folder of its own, followed by ``6_final.tcl`` and
+``6_gds.py`` (14 threads), stage by stage and not through make. Its final database and GDS then
+took the place of route-5's in ``build/urc_lane``, and ``signoff run signoff/urc_lane.toml -j 12
+--record`` ran in full, beside ``scripts/project_checks.sh``. The metal is route-5's: the stage
+only swaps Vt::
+
+    hold vt pass 1: 7 failing endpoints, 9 cells slowed, 0 undone, hold WNS -9.6 ps fast, 7.6 ps slow, setup WNS -24.7 ps
+    6_final setup at slow: WNS -24.7 ps, TNS -71.1 ps
+    6_final hold at fast: WNS 2.9 ps, TNS 0.0 ps
+    6_final hold at slow: WNS 17.4 ps, TNS 0.0 ps
+
+    OPEN  slack        31 of 36 items passed
+            fail setup/func/SS: -0.02467 ns ... 9 of 31583 endpoints miss, by 0.07106 ns in all
+            fail hold/func/TT: -0.002172 ns, fetch_row[0]$_SDFFE_PP0P_/QN to
+                 u_banks.write_slice_data[192]$_DFF_P_/SI; 1 of 31579 endpoints miss
+            fail hold/func/FF: -0.00962 ns, fetch_row[0]$_SDFFE_PP0P_/QN to
+                 u_banks.write_slice_data[192]$_DFF_P_/SI; 5 of 31579 endpoints miss, by 0.01943 ns in all
+    SIGNOFF OPEN urc_lane (not signed off): 25 passed; open: slack, clocks, electrical
+
+Hold at SS is met, and hold at FF goes from -19.6 to -9.6 ps (7 to 5 endpoints, in func and
+shift alike); setup, slew, clocks and every project check read as in route-5. The flow's own
+final report reads +2.9 ps at FF where sign-off reads -9.6 ps on the same path: the flow times
+one SDC with both corners loaded, and this gap is not yet explained. With no check failing, the
+verdict moves from FAIL to OPEN. ``runs/signoff.csv`` holds route-5b's figures.

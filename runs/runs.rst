@@ -298,3 +298,13 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - 0
      - 13,266
      - :doc:`route-5`
+   * - route-5b
+     - e6b2887 (route-5's metal; Vt, final and GDS stages of fcf0935), THREADS=14
+     - hold Vt pass with launching flops on route-5's repair-stage database, GDS and full sign-off
+     - -24.7 (sign-off)
+     - -71 (sign-off)
+     - met at SS; -2.2 (TT); -9.6 (FF), func and shift
+     - 0
+     - 0
+     - 13,266
+     - :doc:`route-5`

@@ -5,7 +5,7 @@ urc_lane,core_area_um2,48350.5
 urc_lane,die_area_um2,50741.2
 urc_lane,excepted_endpoints,8
 urc_lane,exceptions,6
-urc_lane,hold_slack_ns,-0.019717
+urc_lane,hold_slack_ns,-0.00962
 urc_lane,max_delays_ns,1
 urc_lane,period_ns,1
 urc_lane,power_mw,147.57
