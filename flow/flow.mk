@@ -100,7 +100,7 @@ $(BUILD_DIR)/5_5_vt.stamp: $(BUILD_DIR)/5_4_eco.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/5_4_eco.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/5_5_vt.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILE),)
 
 $(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_5_vt.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/5_5_vt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/6_final.tcl $(SDC_FILE),)
+	$(call content_stamp,$(BUILD_DIR)/5_5_vt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/6_final.tcl $(SDC_FILE),)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	@mkdir -p $(BUILD_DIR)/tmp

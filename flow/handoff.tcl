@@ -11,13 +11,14 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set tag [dict get {slow SS fast FF} $corner]
 source $platform_dir/liberty_suppressions.tcl
-foreach vt {LVT SLVT} {
+# The Vt stage leaves cells on all three flavours, so RVT is read whole. The kit holds two fast SIMPLE RVT views; the
+# older one matches the date of the others.
+foreach vt {LVT SLVT RVT} {
     foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
     }
     read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
 }
-read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib.gz]
 foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_64x28} {
     read_liberty $lib_dir/$macro.lib
 }
