@@ -30,6 +30,7 @@ set_global_routing_layer_adjustment M4-M7 0.05
 remove_fillers
 global_route -start_incremental
 set snapshot [netlist_snapshot]
+set clock_pins [clock_net_pins]
 
 # Bring late port registers back within the port window
 advance_late_port_registers clk 35.0
@@ -48,6 +49,10 @@ trim_control_clock_cells 4.0
 # repair here cannot see it. Two HB4xp67 cells add about 100 ps at SS and 60 ps at FF.
 delay_pin_by u_ctrl_reset.stage1\$_DFF_P_/D HB4xp67_ASAP7_75t_L 2
 
+# Put the far loads of long nets behind buffers of their own
+# The threshold leaves room for the second route, which took the worst load edge of route-5 from 338 to 551 ps.
+split_far_loads 200.0 12.0 15.0
+
 # Repair slew, setup and hold on the extracted wires
 # New and rebuffered nets carry no wire until they are routed, so their delays read short here.
 repair_design
@@ -61,8 +66,14 @@ global_route -end_incremental -verbose
 
 # Repair the slews of the new nets on their global routes
 repair_new_net_slews $::env(BUILD_DIR)/5_3_route.spef 15
-unroute_all_nets
-eco_detailed_route $reports 2
+# Route again every signal net and the clock nets that the edits touched
+# Should the router still find pins without access points after four tries, every wire is laid again, as in route-5.
+unroute_signal_nets $clock_pins $snapshot
+if {[catch {eco_detailed_route $reports 4} error]} {
+    puts "ECO routing with the clock wires kept failed: $error"
+    unroute_all_nets
+    eco_detailed_route $reports 2
+}
 
 # Fill the free sites again and check
 set fill_cells {}

@@ -229,6 +229,9 @@ proc clock_net_takes_load {net sink} {
 # any edit, and no step takes the earliest port register of a group below the window. Delay cells that drive only
 # the mover are all taken out, but the mover climbs past one buffer with other loads at most: two such steps put
 # three registers on a repeater's long wire in route-3, with 499 ps of clock slew and 190 ps of lateness below it.
+# A group that the climb leaves late joins an ungated clock net within 25 um whose arrival puts it inside the window
+# narrowed by 5 ps: in route-5 the climb guard left 30 port registers late by up to 106.9 ps, three of them below a
+# repeater on a long clock wire and 27 below gate clones.
 proc advance_late_port_registers {clock margin} {
     set block [ord::get_db_block]
     sta::worst_slack_cmd max
@@ -259,6 +262,9 @@ proc advance_late_port_registers {clock margin} {
 
     # Choose the stages to take out of each late group
     set moves {}
+    set index ""
+    set taken {}
+    set rehomed 0
     dict for {name entries} $groups {
         set times {slow {} fast {}}
         foreach {corner time} $entries {
@@ -297,6 +303,26 @@ proc advance_late_port_registers {clock margin} {
             set gained $gain
             set net [$buffer_input getNet]
         }
+        # A group that the climb leaves late takes a nearby clock net whose arrival fits, if there is one
+        if {[dict get $gained slow] < [dict get $late slow] || [dict get $gained fast] < [dict get $late fast]} {
+            if {$index eq ""} {
+                set index [clock_net_index $clock]
+            }
+            set entry [nearby_clock_net [dict get $movers $name] $index $times $start $low $high 25.0 5.0 $taken]
+            if {$entry ne ""} {
+                lassign $entry net cx cy slow fast
+                set gained [dict create slow [expr {[dict get $start slow] - $slow}] \
+                    fast [expr {[dict get $start fast] - $fast}]]
+                dict incr taken [$net getName]
+                incr rehomed
+                puts [format "late port group %s joins clock net %s, %.1f ps earlier at slow, %.1f at fast" \
+                    $name [$net getName] [dict get $gained slow] [dict get $gained fast]]
+            } else {
+                puts [format "late port group %s stays %.1f ps late at slow, %.1f at fast: no clock net fits" $name \
+                    [expr {[dict get $late slow] - [dict get $gained slow]}] \
+                    [expr {[dict get $late fast] - [dict get $gained fast]}]]
+            }
+        }
         if {$net ne [$input getNet]} {
             lappend moves $input $net $gained
         }
@@ -318,8 +344,8 @@ proc advance_late_port_registers {clock margin} {
             set old $upstream
         }
     }
-    puts [format "%d clock inputs of late port registers moved up the %s tree, %d buffers removed" \
-        [expr {[llength $moves] / 3}] $clock $removed]
+    puts [format "%d clock inputs of late port registers moved up the %s tree or to a nearby net (%d), %d buffers removed" \
+        [expr {[llength $moves] / 3}] $clock $rehomed $removed]
 }
 
 # ctrl_clk against clk at the crossing registers, in ps by corner
@@ -604,4 +630,277 @@ proc repair_new_net_slews {spef margin} {
     global_route -end_incremental -verbose
     set after [llength [slew_violating_pins slew_global_route_after]]
     puts "slew repair on global routes: $before pins over the limit before, $after after"
+}
+
+# Split the far loads of long nets into groups, each behind a buffer at its centre
+# Placement's long-wire buffers drive 14 to 52 pins spread over 56 to 111 um. On their routed wires the far loads see
+# edges of up to 551 ps at the slow corner (route-5: the net of _70062_/B2, 17 loads 60 to 85 um from the driver and
+# 52 fF of wire), where the repair's own buffering, which reads a placed estimate, put one buffer 14 um from the
+# driver. A net of three loads or more whose worst load edge on the extracted wires is over the threshold has its
+# loads farther than `near` um from the driver grouped around the farthest one within `reach` um, and each group of
+# two or more gets a buffer at its centre. Macro pins stay on the driver.
+proc split_far_loads {threshold reach near} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set clock_nets [clock_net_names]
+    set examined 0
+    set split 0
+    set buffers 0
+    set plans {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [dict exists $clock_nets [$net getName]]} continue
+        if {[llength [$net getBTerms]]} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] < 4} continue
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] < 2.0 * $reach * $dbu} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        incr examined
+        lassign [$driver getAvgXY] found dx dy
+        set worst 0.0
+        set loads {}
+        foreach iterm $iterms {
+            if {[$iterm isOutputSignal]} continue
+            set pin [sta::find_pin [string map {\\ ""} [$iterm getName]]]
+            if {$pin eq "NULL" || $pin eq ""} continue
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+            }
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {(abs($x - $dx) + abs($y - $dy)) / $dbu}]
+            if {$distance > $near} {
+                lappend loads [list $distance [expr {$x / $dbu}] [expr {$y / $dbu}] $pin]
+            }
+        }
+        if {$worst <= $threshold || [llength $loads] < 2} continue
+        set loads [lsort -real -decreasing -index 0 $loads]
+        set groups {}
+        while {[llength $loads]} {
+            lassign [lindex $loads 0] distance sx sy
+            set group {}
+            set rest {}
+            foreach load $loads {
+                lassign $load distance x y pin
+                if {abs($x - $sx) <= $reach && abs($y - $sy) <= $reach} {
+                    lappend group $load
+                } else {
+                    lappend rest $load
+                }
+            }
+            set loads $rest
+            if {[llength $group] >= 2} {
+                lappend groups $group
+            }
+        }
+        if {[llength $groups]} {
+            lappend plans [list [$net getName] $worst $groups]
+        }
+    }
+    # Insert after all nets are read, so that no new net is examined
+    foreach plan $plans {
+        lassign $plan name worst groups
+        incr split
+        foreach group $groups {
+            set pins {}
+            set sx 0.0
+            set sy 0.0
+            foreach load $group {
+                lassign $load distance x y pin
+                lappend pins $pin
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+            set count [llength $group]
+            set cell [expr {$count <= 6 ? "BUFx4f_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_L"}]
+            insert_buffer -buffer_cell $cell -load_pins $pins \
+                -location [list [expr {$sx / $count}] [expr {$sy / $count}]] \
+                -buffer_name split_load -net_name split_load_net
+            incr buffers
+        }
+        puts [format "split_far_loads: %s, worst load edge %.1f ps, %d groups" $name $worst [llength $groups]]
+    }
+    puts "split_far_loads: $examined long nets examined, $split split over $threshold ps, $buffers buffers inserted"
+}
+
+# Names of the nets of the clock trees, from the clock ports through buffers, inverters, delay cells and the clock
+# input of clock gates
+proc clock_net_names {} {
+    set block [ord::get_db_block]
+    set found {}
+    set queue {}
+    foreach port {clk ctrl_clk} {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            lappend queue [$bterm getNet]
+        }
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $found [$net getName]]} continue
+        dict set found [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            set output ""
+            if {[regexp {^(BUF|INV|HB|CKINV)} $master] && $pin eq "A"} {
+                set output Y
+            } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+                set output GCLK
+            }
+            if {$output eq ""} continue
+            set out [[$inst findITerm $output] getNet]
+            if {$out ne "NULL"} {
+                lappend queue $out
+            }
+        }
+    }
+    return $found
+}
+
+# The pins of each clock net, to find the nets that later edits touch
+proc clock_net_pins {} {
+    set block [ord::get_db_block]
+    set pins {}
+    dict for {name flag} [clock_net_names] {
+        set net [$block findNet $name]
+        dict set pins $name [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+    }
+    return $pins
+}
+
+# Destroy the signal wires that the router is to lay again, keeping those of the clock nets that no edit touched
+# route-5 destroyed every wire, the clock nets' too, and the second route moved the tree's arrivals after hold repair:
+# hold went from +5.1 ps at SS before the repair stage to -19.7 ps after it. A clock net keeps its wires when it has
+# the same pins as before the edits and none of its cells is new, resized or moved.
+proc unroute_signal_nets {clock_pins snapshot} {
+    set block [ord::get_db_block]
+    set changed [changed_cells $snapshot]
+    set kept {}
+    dict for {name pins} $clock_pins {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set now [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+        if {$now ne $pins} continue
+        set touched 0
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+        if {!$touched} {
+            dict set kept $name 1
+        }
+    }
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $kept [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "ECO routing: $destroyed signal wires destroyed, [dict size $kept] of [dict size $clock_pins] clock nets kept"
+}
+
+# Whether a clock net reaches its clock port through buffers alone, with no clock gate ahead of it
+proc ungated_clock_net {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# Ungated clock nets driven by a buffer that can take one more clock input, with the mean arrival of their loads at
+# each corner and the centre of those loads in um
+proc clock_net_index {clock {max_loads 14}} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set index {}
+    dict for {name flag} [clock_net_names] {
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+        if {![llength $loads] || [llength $loads] > $max_loads} continue
+        if {![ungated_clock_net $net] || ![clock_net_takes_load $net [lindex $loads 0]]} continue
+        set sums {slow 0.0 fast 0.0}
+        set cx 0.0
+        set cy 0.0
+        set counted 1
+        foreach iterm $loads {
+            foreach corner {slow fast} {
+                set time [iterm_arrival $iterm $clock $corner]
+                if {$time eq ""} {
+                    set counted 0
+                    break
+                }
+                dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+            }
+            lassign [$iterm getAvgXY] found x y
+            set cx [expr {$cx + $x / $dbu}]
+            set cy [expr {$cy + $y / $dbu}]
+        }
+        if {!$counted} continue
+        set count [llength $loads]
+        lappend index [list $net [expr {$cx / $count}] [expr {$cy / $count}] \
+            [expr {[dict get $sums slow] / $count}] [expr {[dict get $sums fast] / $count}]]
+    }
+    return $index
+}
+
+# A clock net near a late mover whose arrival brings the mover's registers inside the window at both corners
+# times: each corner's register arrivals below the mover; start: each corner's arrival at the mover's clock input.
+# The registers keep their delay below the mover, and the window is narrowed by `guard` ps on each side. The nearest
+# net within `reach` um serves; each net takes at most three movers.
+proc nearby_clock_net {mover index times start low high reach guard taken} {
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    lassign [$mover getLocation] mx my
+    set mx [expr {$mx / $dbu}]
+    set my [expr {$my / $dbu}]
+    set own [[$mover findITerm CLK] getNet]
+    set best ""
+    set best_distance $reach
+    foreach entry $index {
+        lassign $entry net cx cy slow fast
+        if {$net eq $own} continue
+        if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 3} continue
+        set distance [expr {abs($cx - $mx) + abs($cy - $my)}]
+        if {$distance > $best_distance} continue
+        set fits 1
+        foreach corner {slow fast} target [list $slow $fast] {
+            set below_min [expr {[tcl::mathfunc::min {*}[dict get $times $corner]] - [dict get $start $corner]}]
+            set below_max [expr {[tcl::mathfunc::max {*}[dict get $times $corner]] - [dict get $start $corner]}]
+            if {$target + $below_min < [dict get $low $corner] + $guard || \
+                    $target + $below_max > [dict get $high $corner] - $guard} {
+                set fits 0
+            }
+        }
+        if {$fits} {
+            set best $entry
+            set best_distance $distance
+        }
+    }
+    return $best
 }
