@@ -1,0 +1,123 @@
+# Hold patch of urc_lane on its routed database
+
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/eco.tcl
+read_rvt_views
+read_db $::env(BUILD_DIR)/5_5_vt.odb
+set_platform_rc
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set reports [file join $::env(BUILD_DIR) reports]
+file mkdir $reports
+
+# Time both corners on the repair stage's wires
+# The Vt stage changed no wire, so the repair stage's extraction still holds.
+read_routed_spef $::env(BUILD_DIR)/5_4_eco.spef
+report_stage_timing 5_6_hold_before
+
+# Open the routed database for edits
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.20
+set_global_routing_layer_adjustment M4-M7 0.05
+remove_fillers
+global_route -start_incremental
+set snapshot [netlist_snapshot]
+
+# Put delay cells ahead of the endpoints that still miss hold
+# The Vt stage leaves a few endpoints short where no cell on the path has setup room, such as a scan output wired
+# straight into the next SI (route-5b: -9.6 ps at FF). A cell goes in beside the endpoint only where the endpoint
+# keeps 60 ps of setup slack, and a pass adds at most one cell an endpoint.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}]
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set patched 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set ends [find_timing_paths -path_delay min -scenes {fast slow} -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max 3.0]
+    set pins [lsort -unique [lmap path_end $ends { get_full_name [$path_end pin] }]]
+    set added 0
+    foreach pin_name $pins {
+        set pin [sta::find_pin $pin_name]
+        if {[$pin is_top_level_port]} continue
+        if {[get_property $pin slack_max] < 60.0} {
+            puts "hold patch: $pin_name keeps too little setup slack"
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+            -buffer_name hold_patch -net_name hold_patch_net
+        incr added
+    }
+    incr patched $added
+    puts [format "hold patch pass %d: %d endpoints under 3 ps, %d cells added, hold WNS %s ps fast, %s ps slow" \
+        $pass [llength $pins] $added \
+        [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 1] \
+        [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] min] 1]]
+    if {!$added} break
+}
+
+# Place the new cells and route their nets
+place_changed_cells $snapshot
+global_route -end_incremental -verbose
+set changed [changed_cells $snapshot]
+set destroyed 0
+dict for {name kind} $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+}
+puts "hold patch: $patched cells, [dict size $changed] changed cells, $destroyed wires destroyed"
+
+# Route in detail, and again with the nets of any cell whose pin has no access point
+set attempts [expr {[dict size $changed] ? 4 : 0}]
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    set log $reports/5_6_hold_route_$attempt.log
+    set failed [catch {tee -file $log [list detailed_route -output_drc $reports/5_6_hold_drc.rpt \
+        -drc_report_iter_step 5 -verbose 1]} error]
+    if {!$failed} break
+    set handle [open $log]
+    set found [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {![llength $found] || $attempt == 4} {
+        error $error
+    }
+    foreach {line pin} $found {
+        foreach other [[[$block findITerm $pin] getInst] getITerms] {
+            set net [$other getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "Routing again the nets of the cell of $pin, which had no access point"
+    }
+}
+
+# Fill the free sites again and check
+set fill_cells {}
+foreach flavor {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supply_pins
+set markers 0
+if {[file exists $reports/5_6_hold_drc.rpt]} {
+    set handle [open $reports/5_6_hold_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+}
+puts "5_6_hold DRC markers: $markers"
+report_utilization 5_6_hold
+write_db $::env(BUILD_DIR)/5_6_hold.odb
