@@ -5,7 +5,7 @@ CONFIG := signoff/urc_lane.toml
 THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: all ci cases model-test bench early check-floorplan place-png signoff checks handoff clean
+.PHONY: all ci cases model-test bench formal early check-floorplan place-png signoff checks handoff clean
 
 all: place
 
@@ -22,6 +22,10 @@ model-test:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+# k-induction proofs behind the equivalent mutant of the segment stage, with their negative tasks
+formal:
+	tests/formal/run.sh
+
 # constraints and taps on the placed database
 early: place
 	signoff run $(CONFIG) --early build/urc_lane/4_place.odb
@@ -30,7 +34,7 @@ check-floorplan: place
 	openroad -exit -no_init -python scripts/check_floorplan.py build/urc_lane/4_place.odb
 
 # what CI runs on every landing
-ci: model-test bench place early check-floorplan
+ci: model-test bench formal place early check-floorplan
 
 # picture of the placed strip, committed as runs/layout.png
 place-png: place

@@ -49,8 +49,8 @@ equivalent below. The numbers are those of the earlier record, since a redraw re
        with 0 to 2 bytes dropped ahead of slot 17
    * - 20
      - ``urc_segment.sv`` line 422, ``list_has_cap && !padded_high[k]`` inverted for pointer 32
-     - none, see the proof below
-     - equivalent
+     - none on valid data, see the proof below
+     - equivalent on valid data
    * - 97
      - ``urc_segment.sv`` line 648, ``position[k] && tab_slow_exhausted[k]`` stuck at 0 at list
        entry 29
@@ -88,22 +88,61 @@ Proof for line 422
 The mutant changes only the right operand of ``terminal[1] = !padded_found[33] || (... &&
 padded_high[33])`` at pointer 32, and the mutated term drives nothing else in the netlist. It can
 therefore only show while list entry 33 is found, which needs a boundary with 33 boundaries ahead
-of it in one beat. That never happens:
+of it in one beat. On valid data that never happens:
 
 - The slots below the raw bytes (0 to 6) never hold a slash. The UTF-8 slots hold only a held
   lead (0xC0, 0xC1, 0xE0) or a held middle byte (0x80 to 0x9F). The escape slots hold only the
-  bytes of a held form that failed (``%``, ``u``, ``2``, ``5`` and hex digits in lower case) or the
-  ``%`` of a held ``%25``. An overlong form is decoded into the slot of its last byte, a
-  continuation byte, which none of these slots holds. Case folding turns none of these bytes into
-  a slash. This holds for any parked state and any ``SUBST``.
+  bytes of a held form that failed (``%``, ``u`` and hex digits in lower case). Case folding
+  turns none of these bytes into a slash. This holds for any parked state and any ``SUBST``.
 - So only the 32 raw slots can hold a slash ahead of a boundary. The far count of a slot covers
   at most slots 0 to 6 and is 0, and the near count covers 32 slots, so no ordinal exceeds 32.
-- ``list_found[33]`` is loaded only from these ordinals. Reset opens the clock gates of the
-  held beat and of the list, so the third reset cycle loads it from slot facts that the second
-  has cleared. The specification's minimum reset length is 4 cycles.
 
-With entry 33 never found, ``terminal[1]`` at pointer 32 is 1 with or without the mutant. Two
-k-induction runs of SymbiYosys confirmed the first and last steps on this RTL. One covers the two
-decode stages with free inputs, parked state and ``SUBST``, and one covers the segment stage with
-slashes kept out of slots 0 to 6. Both fail, as they should, when asked about a byte that does
-occur (``u`` in a held slot) or about entry 32. These checks are not part of the repository.
+Two SymbiYosys jobs in ``tests/formal`` prove these steps by k-induction at depth 4, and
+``make formal`` runs them with their negative tasks. The work folder is ``build/formal``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job and task
+     - Property
+     - Assumed
+     - Result
+   * - ``decode_slots`` ``prove``
+     - No valid slot 0 to 6 at the output of the decode skid holds 0x2F, and the decoder's and
+       skid's held slots keep only the byte sets above
+     - Reset in the first cycle. Inputs, ``SUBST``, parked state and ``test_mode`` are free.
+     - pass, 10 s
+   * - ``segment_list`` ``prove``
+     - Entry 33 is never found while the held beat, the list or the tab register is valid, and
+       every held ordinal is at most 32
+     - Reset in the first cycle, ``test_mode`` at 0, and the result of ``decode_slots`` on the
+       input slots
+     - pass, 11 s
+   * - ``decode_slots`` ``held_u``
+     - The same property for the byte ``u``, which does occur in held slots
+     - as ``prove``
+     - fails at step 9, as it should (52 s)
+   * - ``segment_list`` ``entry_32``
+     - The same property for entry 32, which does occur
+     - as ``prove``
+     - fails, as it should (22 s)
+   * - ``segment_list`` ``power_up``
+     - Entry 33 is never found after a four-cycle reset, whatever its valid bit
+     - as ``prove``, with the decode skid in front
+     - fails at step 9, as it should (13 s)
+
+The functional-mode assumption is needed. With ``test_mode`` free, every gate is open and a
+stalled held beat reloads whatever its input carries.
+
+The last task shows that an earlier form of this argument was wrong. It said that the third
+reset cycle loads the list from slot facts that the second has cleared. The decode skid's main
+register is neither reset nor loaded during reset, and the held beat's gate is open in reset, so
+the held beat takes whatever that register holds at power-up. After a four-cycle reset
+``list_found`` can read 0x3FFFFFFFF (entries 0 to 33) with ``list_valid`` low, and it stays so
+until the first beat arrives.
+
+The mutant still cannot change a valid output. ``tab_found[33]`` is 0 whenever ``tab_valid`` is
+high (proved), so the tab values that carry the mutated term equal those of the RTL. The values
+loaded during reset feed only registers whose valid bits are low, and each is loaded again before
+its valid bit rises. That last step was checked by reading the RTL, not by a proof, and whether a
+lane output can differ while its valid bit is low was not checked.

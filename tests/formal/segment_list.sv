@@ -1,0 +1,128 @@
+// Boundary list of the segment stage
+
+module segment_list
+  import urc_pkg::*;
+#(
+  parameter int ENTRY = 33,
+  parameter int EVENTS_PER_CYCLE = 2
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic test_mode,
+  input  logic s_valid,
+  input  logic [5:0] s_ctx,
+  input  logic s_sop,
+  input  logic s_eop,
+  input  logic [7:0] s_flags,
+  input  logic [SLOTS-1:0] s_slot_valid,
+  input  logic [SLOTS-1:0][7:0] s_slot_data,
+  input  logic m_ready,
+  input  logic load_enable,
+  input  logic [SEGMENT_STATE_BITS-1:0] load_state
+);
+
+  localparam int FIRST_RAW_SLOT = UTF8_SLOTS + ESCAPE_SLOTS;
+
+  logic s_ready;
+  logic m_valid;
+  logic [5:0] m_ctx;
+  logic m_sop;
+  logic m_eop;
+  logic [7:0] m_flags;
+  logic [SLOTS-1:0] m_slot_keep;
+  logic [SLOTS-1:0][7:0] m_slot_data;
+  logic [5:0] m_keep_count;
+  logic m_rewind;
+  logic [4:0] m_rewind_index;
+  logic [$clog2(EVENTS_PER_CYCLE+1)-1:0] m_push_count;
+  logic [4:0] m_push_index;
+  logic [EVENTS_PER_CYCLE-1:0][5:0] m_push_offset;
+  logic [1:0] m_hold_dots;
+  logic [SEGMENT_STATE_BITS-1:0] park_state;
+  logic event_split;
+  logic idle;
+
+  urc_segment #(
+    .EVENTS_PER_CYCLE(EVENTS_PER_CYCLE)
+  ) u_segment (
+    .clk(clk),
+    .reset(reset),
+    .test_mode(test_mode),
+    .s_valid(s_valid),
+    .s_ready(s_ready),
+    .s_ctx(s_ctx),
+    .s_sop(s_sop),
+    .s_eop(s_eop),
+    .s_flags(s_flags),
+    .s_slot_valid(s_slot_valid),
+    .s_slot_data(s_slot_data),
+    .m_valid(m_valid),
+    .m_ready(m_ready),
+    .m_ctx(m_ctx),
+    .m_sop(m_sop),
+    .m_eop(m_eop),
+    .m_flags(m_flags),
+    .m_slot_keep(m_slot_keep),
+    .m_slot_data(m_slot_data),
+    .m_keep_count(m_keep_count),
+    .m_rewind(m_rewind),
+    .m_rewind_index(m_rewind_index),
+    .m_push_count(m_push_count),
+    .m_push_index(m_push_index),
+    .m_push_offset(m_push_offset),
+    .m_hold_dots(m_hold_dots),
+    .park_state(park_state),
+    .load_enable(load_enable),
+    .load_state(load_state),
+    .event_split(event_split),
+    .idle(idle)
+  );
+
+  // Start from a reset
+  logic first = 1'b1;
+
+  always_ff @(posedge clk) begin
+    first <= 1'b0;
+  end
+
+  always_comb begin
+    if (first) begin
+      assume (reset);
+    end
+  end
+
+  // Keep functional mode
+  // In test mode every clock gate is open, so a stalled register takes whatever its input carries.
+  always_comb begin
+    assume (!test_mode);
+  end
+
+  // Keep slashes out of the slots ahead of the raw bytes of a valid beat
+  always_comb begin
+    if (s_valid) begin
+      for (int s = 0; s < FIRST_RAW_SLOT; s++) begin
+        assume (!(s_slot_valid[s] && s_slot_data[s] == 8'h2F));
+      end
+    end
+  end
+
+  // Check the boundary numbers of the held beat
+  always_comb begin
+    if (!first && u_segment.hold_valid) begin
+      for (int s = 0; s <= SLOTS; s++) begin
+        assert (u_segment.hold_far_count[s] == '0);
+        assert (u_segment.hold_ordinal[s] <= 6'd32);
+      end
+    end
+  end
+
+  // Check the entry at each register that carries it
+  always_comb begin
+    if (!first) begin
+      assert (!u_segment.hold_valid || !u_segment.entry_found[ENTRY]);
+      assert (!u_segment.list_valid || !u_segment.list_found[ENTRY]);
+      assert (!u_segment.tab_valid || !u_segment.tab_found[ENTRY]);
+    end
+  end
+
+endmodule

@@ -60,7 +60,7 @@ Figures that involve the SRAM macros rest on their typical-only timing views and
 
 You need the installed tools: `signoff` (the project's sign-off command; only a run that ends in
 `SIGNOFF PASS` signs the lane off), Yosys with
-`read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout and Python 3. The ASAP7
+`read_slang`, SymbiYosys and Yices, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout and Python 3. The ASAP7
 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 The test command, which CI runs on every landing through `.ci/run`, is:
@@ -70,7 +70,8 @@ make ci
 ```
 
 It runs the model's unit tests, `signoff run signoff/urc_lane.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement, `signoff run --early` on the placed database, and the floorplan check.
+the formal proofs in `tests/formal` (SymbiYosys with Yices), the flow through placement, `signoff run --early` on
+the placed database, and the floorplan check.
 
 `make signoff` empties `build/urc_lane`, rebuilds it to GDS, runs `signoff run signoff/urc_lane.toml`
 in full and then the project's own checks (`scripts/project_checks.sh`): the scan shift and the
@@ -88,6 +89,7 @@ mix, the clock balance and the read-out latency on every bank. It takes hours an
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's unit tests |
 | `make bench` | the testbench, coverage and mutants through `signoff` |
+| `make formal` | the k-induction proofs behind the equivalent mutant |
 | `make place-png` | the placement picture |
 
 `build/` is a link to a folder of your choice outside the checkout.
