@@ -1,4 +1,4 @@
-# Hold patch of urc_lane on its routed database
+# Timing patch of urc_lane on its routed database
 
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/eco.tcl
@@ -13,7 +13,7 @@ file mkdir $reports
 # Time both corners on the repair stage's wires
 # The Vt stage changed no wire, so the repair stage's extraction still holds.
 read_routed_spef $::env(BUILD_DIR)/5_4_eco.spef
-report_stage_timing 5_6_hold_before
+report_stage_timing 5_6_patch_before
 
 # Open the routed database for edits
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -23,13 +23,63 @@ remove_fillers
 global_route -start_incremental
 set snapshot [netlist_snapshot]
 
+# Put repeaters on the long wires of failing setup paths
+# Placement left some two-pin wires of over 100 um on these paths, and the slow edge at their far end costs the next
+# gate more than a repeater does (route-5b: place11135 drives 139 um into an OR4x1 that then takes 195 ps). A wire
+# longer than 50 um gets one repeater for every 50 um, spread evenly between driver and load, and drives that load
+# alone.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set wires {}
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max 5.0] {
+    set pins [[$path_end path] pins]
+    for {set i 0} {$i < [llength $pins] - 1} {incr i} {
+        set load [lindex $pins $i]
+        set driver [lindex $pins [expr {$i + 1}]]
+        if {[get_property $load is_register_clock] || [get_property $driver is_register_clock]} break
+        if {[get_property $load direction] ne "input" || [get_property $driver direction] ne "output"} continue
+        if {[$load is_top_level_port] || [$driver is_top_level_port]} continue
+        dict set wires [get_full_name $load] [get_full_name $driver]
+    }
+}
+set repeaters 0
+dict for {load_name driver_name} $wires {
+    set points {}
+    foreach name [list $driver_name $load_name] {
+        set pin [sta::find_pin $name]
+        set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+        lassign [$iterm getAvgXY] found x y
+        lappend points [expr {$x / $dbu}] [expr {$y / $dbu}]
+    }
+    lassign $points x0 y0 x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {min(3, int($length / 50.0))}]
+    if {$count < 1} continue
+    set load [sta::find_pin $load_name]
+    for {set k $count} {$k >= 1} {incr k -1} {
+        set iterm [[sta::sta_to_db_inst [$load instance]] findITerm [get_property $load lib_pin_name]]
+        set share [expr {double($k) / ($count + 1)}]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $load \
+            -location [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]] \
+            -buffer_name long_wire_patch -net_name long_wire_patch_net
+        incr repeaters
+        set input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+        set load [sta::find_pin [string map {\\ ""} [$input getName]]]
+    }
+    puts [format "setup patch: %s to %s, %.1f um, %d repeaters" $driver_name $load_name $length $count]
+}
+puts [format "setup patch: %d repeaters, setup WNS %s ps at slow" $repeaters \
+    [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 1]]
+
+# Swap what still fails setup to SLVT
+swap_critical_vt 30 4
+
 # Put delay cells ahead of the endpoints that still miss hold
 # The Vt stage leaves a few endpoints short where no cell on the path has setup room, such as a scan output wired
 # straight into the next SI (route-5b: -9.6 ps at FF). A cell goes in beside the endpoint only where the endpoint
 # keeps 60 ps of setup slack, and a pass adds at most one cell an endpoint.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}]
-set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set patched 0
 for {set pass 1} {$pass <= 3} {incr pass} {
     set ends [find_timing_paths -path_delay min -scenes {fast slow} -group_path_count 1000 \
@@ -80,8 +130,8 @@ puts "hold patch: $patched cells, [dict size $changed] changed cells, $destroyed
 # Route in detail, and again with the nets of any cell whose pin has no access point
 set attempts [expr {[dict size $changed] ? 4 : 0}]
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    set log $reports/5_6_hold_route_$attempt.log
-    set failed [catch {tee -file $log [list detailed_route -output_drc $reports/5_6_hold_drc.rpt \
+    set log $reports/5_6_patch_route_$attempt.log
+    set failed [catch {tee -file $log [list detailed_route -output_drc $reports/5_6_patch_drc.rpt \
         -drc_report_iter_step 5 -verbose 1]} error]
     if {!$failed} break
     set handle [open $log]
@@ -113,11 +163,11 @@ check_placement -verbose
 global_connect
 check_supply_pins
 set markers 0
-if {[file exists $reports/5_6_hold_drc.rpt]} {
-    set handle [open $reports/5_6_hold_drc.rpt]
+if {[file exists $reports/5_6_patch_drc.rpt]} {
+    set handle [open $reports/5_6_patch_drc.rpt]
     set markers [regexp -all -line {^violation type} [read $handle]]
     close $handle
 }
-puts "5_6_hold DRC markers: $markers"
-report_utilization 5_6_hold
-write_db $::env(BUILD_DIR)/5_6_hold.odb
+puts "5_6_patch DRC markers: $markers"
+report_utilization 5_6_patch
+write_db $::env(BUILD_DIR)/5_6_patch.odb

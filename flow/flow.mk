@@ -49,7 +49,7 @@ PYTHON_EXE ?= python3
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth floorplan pdn place cts grt route eco vt hold final gds layout-png FORCE
+.PHONY: synth floorplan pdn place cts grt route eco vt patch final gds layout-png FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -60,7 +60,7 @@ grt: $(BUILD_DIR)/5_2_grt.odb
 route: $(BUILD_DIR)/5_3_route.odb
 eco: $(BUILD_DIR)/5_4_eco.odb
 vt: $(BUILD_DIR)/5_5_vt.odb
-hold: $(BUILD_DIR)/5_6_hold.odb
+patch: $(BUILD_DIR)/5_6_patch.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 layout-png: $(BUILD_DIR)/layout.png
@@ -100,11 +100,11 @@ $(BUILD_DIR)/5_4_eco.stamp: $(BUILD_DIR)/5_3_route.odb FORCE
 $(BUILD_DIR)/5_5_vt.stamp: $(BUILD_DIR)/5_4_eco.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/5_4_eco.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/5_5_vt.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILE),)
 
-$(BUILD_DIR)/5_6_hold.stamp: $(BUILD_DIR)/5_5_vt.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/5_5_vt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/5_6_hold.tcl $(SDC_FILE),)
+$(BUILD_DIR)/5_6_patch.stamp: $(BUILD_DIR)/5_5_vt.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/5_5_vt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/5_6_patch.tcl $(SDC_FILE),)
 
-$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_6_hold.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/5_6_hold.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/6_final.tcl $(SDC_FILE),)
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_6_patch.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/5_6_patch.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/6_final.tcl $(SDC_FILE),)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	@mkdir -p $(BUILD_DIR)/tmp
@@ -139,8 +139,8 @@ $(BUILD_DIR)/5_5_vt.odb: $(BUILD_DIR)/5_5_vt.stamp
 		$(OPENROAD) -log $(BUILD_DIR)/5_4_eco_extract.log $(FLOW_DIR)/extract.tcl
 	$(OPENROAD) -log $(BUILD_DIR)/5_5_vt.log $(FLOW_DIR)/5_5_vt.tcl
 
-$(BUILD_DIR)/5_6_hold.odb: $(BUILD_DIR)/5_6_hold.stamp
-	$(OPENROAD) -log $(BUILD_DIR)/5_6_hold.log $(FLOW_DIR)/5_6_hold.tcl
+$(BUILD_DIR)/5_6_patch.odb: $(BUILD_DIR)/5_6_patch.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/5_6_patch.log $(FLOW_DIR)/5_6_patch.tcl
 
 # The final stage writes the DEF and netlist beside its database
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
