@@ -125,13 +125,75 @@ the plan. Bench runs are named by their ``+test`` argument.
 Changes since the review
 ------------------------
 
-Four changes to the reviewed plan came out of timing and have not been reviewed yet. The
-segment stage splits a beat before a ``..`` that follows a written byte, instead of cancelling
-pops within the beat, and it takes six registers instead of one. The decoder takes three
-registers instead of two. A skid buffer sits in front of the write stage, and a second one
-between the decoder and the segment stage. Each adds cycles to a flow switch, which waits for the
-pipeline to drain, but none changes what the ports show.
-
+Four changes to the reviewed plan came out of timing. The segment stage takes six registers
+instead of one, and it splits a beat before a ``..`` that follows a written byte instead of
+cancelling pops within the beat. The decoder takes three registers instead of two. A skid buffer
+sits in front of the write stage, and a second one between the decoder and the segment stage.
 Several clock gates now open on early terms and leave the late ready to a data select (the skid
 buffers, the ingress skid and output register, the read-out FIFOs), and the read-out head and
-FIFO pointers are registers with an enable. These change no cycle at the ports.
+FIFO pointers are registers with an enable.
+
+These changes were checked against the requirements and the plan by reading the RTL of the
+decoder, the skids, the ingress, the context, rotate and read-out units and the first 900 lines
+of the segment stage, and by short bench runs. The resolver, the pack stage and the rest of the
+segment stage were not read for this check. T1 is a miss of the throughput bound, found in this
+check and still open in the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Back-to-back 256-byte URIs whose beats each end a written segment and then a ``..``
+       segment take 35 cycles each, against the bound of 18. The split costs a cycle, and the
+       write stage then fetches the tail word that it wrote a sub-beat earlier. It issues that
+       fetch itself, in 3 cycles, where the plan issues it from the resolver.
+     - serious
+     - Open. The frozen RTL is unchanged. Serving a rewind into the last written words from the
+       bank request register brought a scratch copy to 20 cycles, still over the bound, so the
+       tail fetch must also move to the resolver as the plan gives it.
+     - ``test=dotload`` in ``scripts/dot_throughput.sh``, which fails (35 cycles). The
+       workload has no dot segments, so ``bench_uri_cycles`` does not see this case.
+   * - T2
+     - A ``..`` at every beat position, near offset 511 and near depth 24, is split from the
+       bytes before it.
+     - none
+     - The output and its flags follow byte order.
+     - ``test=directed``, ``test=overflow``, ``test=random``
+   * - T3
+     - A ``CONFIG`` write while a beat is in the decoder reaches the ``%u`` decoder and the
+       overlong decoder in different cycles, so one beat can use both values of ``SUBST``.
+     - minor
+     - :doc:`interface` says that such a beat may use either value, and that ``SUBST`` is changed
+       while no URI is open.
+     - Not covered. ``test=subst`` writes ``SUBST`` before traffic.
+   * - T4
+     - A skid holds a beat in its spare register while its output stalls, and the stall ends in
+       the cycle that a new beat arrives.
+     - none
+     - No beat is lost or repeated.
+     - ``test=backpressure``, ``test=directed``, ``test=interlock``
+   * - T5
+     - A flow switch is requested while the last beat of the old flow is in a skid.
+     - none
+     - The switch waits for both skids through the idle term.
+     - ``test=random``, ``test=backpressure``, ``test=interlock``
+   * - T6
+     - Two open flows interleaved beat by beat take about 23 cycles for each switch, against
+       about 17 with one segment register and no skids.
+     - minor
+     - Neither the requirements nor the plan bound a switch. The drain length is not yet given
+       in :doc:`interface`.
+     - Not covered. No run measures a switch.
+   * - T7
+     - Gates that open on early terms take a load in the cycle that a stall ends, and a full
+       read-out skid takes a beat in the cycle that it pops.
+     - none
+     - Every load falls in a cycle where its gate is open, and a write reaches only a free or
+       popping entry.
+     - ``test=backpressure``, ``test=keepalive``, ``scripts/readout_latency.sh``

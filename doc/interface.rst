@@ -353,8 +353,10 @@ its pipeline, parked one flow and loaded the other. A rewind to the inside of a 
 left the lane's registers costs up to 3 cycles.
 
 Back-to-back 256-byte URIs, each of 8 full beats with at most ``EVENTS_PER_CYCLE`` segment ends
-per beat and no dot segments, take at most 18 cycles each between their egress end marks, both
-on new contexts and on the context of the URI before. The read-out of every beat takes exactly 3
+per beat, must take at most 18 cycles each between their egress end marks, both on new contexts
+and on the context of the URI before. This build meets the bound only for URIs without dot
+segments. A ``..`` segment that ends after a byte written from the same beat costs up to four
+cycles, and URIs with one in most beats take 35 cycles each (``test=dotload``). The read-out of every beat takes exactly 3
 cycles from its request register to the egress port, the same for every bank.
 
 Registers
@@ -431,7 +433,8 @@ Counters are 32 bits wide, wrap, and count in the ``clk`` domain, so events one 
 apart are all counted. A read returns the value at the ``ctrl_clk`` edge that takes the read
 address. Where a counter event and ``CLEAR_COUNTERS`` meet in one core cycle, the counter reads 0
 afterwards, and likewise for a status bit and ``CLEAR_STATUS``. ``SUBST`` applies to beats that
-enter the decoder after the write, so change it while no URI is open.
+enter the decoder after the write, and a beat inside the decoder during the write may use either
+value, so change it while no URI is open.
 
 Resets
 ------

@@ -60,6 +60,9 @@ run_check clock_balance 1800 env DATABASE="$BUILD_DIR/6_final.odb" SPEF_FILE="$B
 run_check readout_rtl 1200 env THREADS="$THREADS" scripts/readout_latency.sh rtl "$OUT/readout_rtl"
 run_check readout_final 1200 scripts/readout_latency.sh "$BUILD_DIR/6_final.v" "$OUT/readout_final"
 
+# Time back-to-back URIs with dot segments on the RTL
+run_check dot_throughput 1200 env THREADS="$THREADS" scripts/dot_throughput.sh "$OUT/dot_throughput"
+
 # Print one line per check
 echo
 echo "Project checks on $BUILD_DIR"

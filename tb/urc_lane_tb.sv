@@ -1187,6 +1187,32 @@ module urc_lane_tb;
     $display("FIGURE uri_cycles %0d", worst);
   endtask
 
+  // Time back-to-back URIs whose beats each end a written segment and then a '..'
+  task automatic run_dotload();
+    int cycles_start;
+    int worst;
+    watchdog_cycles = 20000;
+    start_bench();
+    ready_mode = READY_HIGH;
+    use_gaps = 1'b0;
+    measure_enable = 1'b1;
+    cycles_start = int'(cycle);
+    run_case("dotload", 2, 12000);
+    worst = interval_new_max > interval_same_max ? interval_new_max : interval_same_max;
+    note($sformatf("new contexts: %0d intervals, longest %0d cycles", interval_new_count, interval_new_max));
+    note($sformatf("same context: %0d intervals, longest %0d cycles", interval_same_count, interval_same_max));
+    note($sformatf("%0d URIs in %0d cycles after the first %0d, %0d cycles in all", measured_uris - measure_skip - 1,
+                   int'(measure_last - measure_first), measure_skip, int'(cycle) - cycles_start));
+    if (interval_new_count == 0 || interval_same_count == 0) begin
+      error("dotload measured no interval on new contexts or on the same context");
+    end
+    $display("FIGURE dot_uri_cycles %0d", worst);
+    if (worst > 18) begin
+      error($sformatf("dot_uri_cycles %0d is above the specification's 18 cycles for back-to-back 256-byte URIs",
+                      worst));
+    end
+  endtask
+
   task automatic run_random();
     watchdog_cycles = 70000;
     start_bench();
@@ -2172,6 +2198,7 @@ module urc_lane_tb;
       "reset_lengths": selected = 7;
       "keepalive": selected = 8;
       "interlock": selected = 9;
+      "dotload": selected = 10;
       default: begin
         error($sformatf("unknown test %s", test_name));
         finish_bench();
@@ -2236,6 +2263,12 @@ module urc_lane_tb;
   initial begin
     wait (selected == 8);
     run_keepalive();
+    finish_bench();
+  end
+
+  initial begin
+    wait (selected == 10);
+    run_dotload();
     finish_bench();
   end
 

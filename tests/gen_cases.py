@@ -144,8 +144,8 @@ def workload_uri(rng):
             return raw
 
 
-def workload_case():
-    case = Case("workload", seed=1)
+def back_to_back_case(name, seed, make_uri):
+    case = Case(name, seed)
     rng = case.random
     same = []
     ctx = 0
@@ -155,8 +155,53 @@ def workload_case():
         if index > 0 and not reuse:
             ctx = (ctx + 5) % 64
         same.append("1" if reuse else "0")
-        case.uri(ctx, workload_uri(rng))
+        case.uri(ctx, make_uri(rng))
     case.write(CASES_DIR, {"same": same})
+
+
+def workload_case():
+    back_to_back_case("workload", 1, workload_uri)
+
+
+# Sustained workload with dot segments
+
+EVENTS_PER_CYCLE = 2
+DOTLOAD_BYTES = (string.ascii_letters + string.digits + "-_").encode()
+
+
+def dotload_text(rng, length):
+    return bytes(rng.choice(DOTLOAD_BYTES) for _ in range(length))
+
+
+def segment_ends(raw):
+    # Count the end of the URI as a segment end of the last beat, as well as every slash
+    beats = split_at(raw)
+    return [beat.count(b"/") + (index == len(beats) - 1) for index, beat in enumerate(beats)]
+
+
+def dotload_uri(rng):
+    # Close the root and three written segments first, so that no pop brings the depth below 5
+    first = rng.randint(4, 24)
+    beats = [b"/" + dotload_text(rng, first) + b"/" + dotload_text(rng, 30 - first)]
+    low, high = sorted(rng.sample(range(1, 30), 2))
+    beats.append(dotload_text(rng, low) + b"/" + dotload_text(rng, high - low) + b"/"
+                 + dotload_text(rng, 30 - high))
+
+    # End the written segment and then a '..' in each later beat
+    # The written segment starts in the beat before, so the beat holds exactly two segment ends.
+    for _ in range(5):
+        tail = rng.randint(1, 27)
+        beats.append(dotload_text(rng, tail) + b"/../" + dotload_text(rng, 28 - tail))
+    beats.append(dotload_text(rng, 29) + b"/..")
+
+    raw = b"".join(beats)
+    if len(raw) != 256 or max(segment_ends(raw)) > EVENTS_PER_CYCLE:
+        raise ValueError(f"dotload URI breaks its layout: {raw!r}")
+    return raw
+
+
+def dotload_case():
+    back_to_back_case("dotload", 8, dotload_uri)
 
 
 # Rich random content
@@ -568,6 +613,7 @@ def subst_case():
 
 CASES = {
     "workload": workload_case,
+    "dotload": dotload_case,
     "random": random_case,
     "directed": directed_case,
     "backpressure": backpressure_case,
