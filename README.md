@@ -40,7 +40,7 @@ outline computed from it (cells and macros at 47% of the core, about 4:1) is fix
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | -210.0 ps, TNS -108.5 ns after extraction (route-2); -24.7 ps, TNS -71 ps, 9 endpoints after repair on extracted wires (`signoff run`) | route-2, e6b2887, scripts ecccdaf; route-5, e6b2887, scripts 412ef89 |
 | Control clock | 500 MHz, derived 2:1 | met; trees +1.5 ps (SS) and -7.2 ps (FF) apart at the crossing registers after extraction, within the 10 ps target (`scripts/clock_balance_check.tcl`) | route-5, e6b2887, scripts 412ef89 |
 | Hold | 8 ps at FF | met at SS; -2.2 ps at TT and -9.6 ps at FF in func and shift (1 and 5 endpoints) (`signoff run`); route-5 read -19.7 ps before the hold pass took launching flops | route-5b, e6b2887, route-5's metal, Vt stage of fcf0935 |
-| Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles (`bench_uri_cycles`) | signoff bench, e6b2887 |
+| Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles on the workload, which has no dot segments (`bench_uri_cycles`); **missed** with dot segments: 35 cycles when most beats end a written segment and then `..` (`scripts/dot_throughput.sh`, fails; design review T1) | signoff bench, e6b2887; dotload, 00099ab on the RTL of e6b2887 |
 | Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles on all 16 banks, 476 reads, on the RTL and the final netlist (`scripts/readout_latency.sh`) | route-5, e6b2887, scripts 412ef89 |
 | Cells | about 50,000, `EVENTS_PER_CYCLE` set within 2 to 6 to come nearest | 60,358 at 2 after synthesis; 89,654 with scan, split gates, clock tree, hold cells and repair | place-7, route-5, e6b2887 |
 | Outline | about 4:1, 47%, fixed at RTL freeze | see above | place-7, e6b2887 |
