@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/eco.tcl
+source scripts/clock_balance.tcl
 read_rvt_views
 read_db $::env(BUILD_DIR)/5_5_vt.odb
 set_platform_rc
@@ -23,13 +24,71 @@ remove_fillers
 global_route -start_incremental
 set snapshot [netlist_snapshot]
 
+# Split the gate clones that drive slow clock pins
+# A clone drives up to eight registers, which placement spread over up to 92 um (route-5b: u_segment.u_x_gate
+# .u_icg_split20, 92.6 ps of clock slew at SS, where the limit is 60 ps at TT), and upsizing stopped at ICGx5. The
+# half of its registers on the side away from the clone moves to a copy of the clone placed at their centre, and the
+# clone moves to the centre of the half that it keeps.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set clones {}
+dict for {pin_name corners} [clock_latencies clk] {
+    set pin [get_pins $pin_name]
+    if {[get_property $pin slew_max] <= 60.0} continue
+    set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set driver [[[$register findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        dict set clones [[$driver getInst] getName] [$driver getInst]
+    }
+}
+set touched_nets {}
+dict for {name gate} $clones {
+    set net [[$gate findITerm GCLK] getNet]
+    lassign [[$gate findITerm GCLK] getAvgXY] found gx gy
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
+    }
+    if {[llength $sinks] < 4} continue
+    set sinks [lsort -integer -index 0 $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set parts {}
+    foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+        set cx [expr {[tcl::mathop::+ {*}[lmap sink $part { lindex $sink 0 }]] / double([llength $part])}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap sink $part { lindex $sink 1 }]] / double([llength $part])}]
+        lappend parts [list [expr {abs($cx - $gx) + abs($cy - $gy)}] $cx $cy $part]
+    }
+    lassign [lsort -real -index 0 $parts] near_part far_part
+    lassign $near_part near_distance near_x near_y
+    lassign $far_part far_distance far_x far_y far
+    set copy [odb::dbInst_create $block [$gate getMaster] ${name}_far]
+    foreach term {CLK ENA SE} {
+        [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+    }
+    set far_net [odb::dbNet_create $block ${name}_far_gclk]
+    $far_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $far_net
+    foreach sink $far {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    $copy setLocation [expr {int($far_x)}] [expr {int($far_y)}]
+    $copy setPlacementStatus PLACED
+    $gate setLocation [expr {int($near_x)}] [expr {int($near_y)}]
+    lappend touched_nets $net
+    puts [format "clock patch: %s keeps %d registers, %d move to %s, %.1f um away" $name \
+        [expr {[llength $sinks] - [llength $far]}] [llength $far] [$copy getName] [expr {$far_distance / $dbu}]]
+}
+puts "clock patch: [dict size $clones] gate clones split"
+
 # Put repeaters on the long wires of failing setup paths
 # Placement left some two-pin wires of over 100 um on these paths, and the slow edge at their far end costs the next
 # gate more than a repeater does (route-5b: place11135 drives 139 um into an OR4x1 that then takes 195 ps). A wire
 # longer than 50 um gets one repeater for every 50 um, spread evenly between driver and load, and drives that load
 # alone.
-set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set wires {}
 foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
         -slack_max 5.0] {
@@ -113,16 +172,20 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 place_changed_cells $snapshot
 global_route -end_incremental -verbose
 set changed [changed_cells $snapshot]
-set destroyed 0
 dict for {name kind} $changed {
     foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
+        if {[$iterm getNet] ne "NULL"} {
+            lappend touched_nets [$iterm getNet]
         }
+    }
+}
+set destroyed 0
+foreach net [lsort -unique $touched_nets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
 puts "hold patch: $patched cells, [dict size $changed] changed cells, $destroyed wires destroyed"
