@@ -24,6 +24,39 @@ remove_fillers
 global_route -start_incremental
 set snapshot [netlist_snapshot]
 
+# Put repeaters evenly along driver-to-load wires, one for every `step` um and at most three
+proc insert_repeaters {wires step} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set repeaters 0
+    dict for {load_name driver_name} $wires {
+        set points {}
+        foreach name [list $driver_name $load_name] {
+            set pin [sta::find_pin $name]
+            set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+            lassign [$iterm getAvgXY] found x y
+            lappend points [expr {$x / $dbu}] [expr {$y / $dbu}]
+        }
+        lassign $points x0 y0 x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set count [expr {min(3, int($length / $step))}]
+        if {$count < 1} continue
+        set load [sta::find_pin $load_name]
+        for {set k $count} {$k >= 1} {incr k -1} {
+            set iterm [[sta::sta_to_db_inst [$load instance]] findITerm [get_property $load lib_pin_name]]
+            set share [expr {double($k) / ($count + 1)}]
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $load \
+                -location [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]] \
+                -buffer_name long_wire_patch -net_name long_wire_patch_net
+            incr repeaters
+            set input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+            set load [sta::find_pin [string map {\\ ""} [$input getName]]]
+        }
+        puts [format "repeaters: %s to %s, %.1f um, %d repeaters" $driver_name $load_name $length $count]
+    }
+    return $repeaters
+}
+
 # Split the gate clones that drive slow clock pins
 # A clone drives up to eight registers, which placement spread over up to 92 um (route-5b: u_segment.u_x_gate
 # .u_icg_split20, 92.6 ps of clock slew at SS, where the limit is 60 ps at TT), and upsizing stopped at ICGx5. The
@@ -102,34 +135,25 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_cou
         dict set wires [get_full_name $load] [get_full_name $driver]
     }
 }
-set repeaters 0
-dict for {load_name driver_name} $wires {
-    set points {}
-    foreach name [list $driver_name $load_name] {
-        set pin [sta::find_pin $name]
-        set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-        lassign [$iterm getAvgXY] found x y
-        lappend points [expr {$x / $dbu}] [expr {$y / $dbu}]
-    }
-    lassign $points x0 y0 x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set count [expr {min(3, int($length / 50.0))}]
-    if {$count < 1} continue
-    set load [sta::find_pin $load_name]
-    for {set k $count} {$k >= 1} {incr k -1} {
-        set iterm [[sta::sta_to_db_inst [$load instance]] findITerm [get_property $load lib_pin_name]]
-        set share [expr {double($k) / ($count + 1)}]
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $load \
-            -location [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]] \
-            -buffer_name long_wire_patch -net_name long_wire_patch_net
-        incr repeaters
-        set input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
-        set load [sta::find_pin [string map {\\ ""} [$input getName]]]
-    }
-    puts [format "setup patch: %s to %s, %.1f um, %d repeaters" $driver_name $load_name $length $count]
-}
+set repeaters [insert_repeaters $wires 50.0]
 puts [format "setup patch: %d repeaters, setup WNS %s ps at slow" $repeaters \
     [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 1]]
+
+# Split the far loads of nets that still break the slew limit
+split_far_loads 300.0 12.0 15.0
+
+# Put repeaters on the long wires to single loads that still break it
+set wires {}
+foreach pin_name [slew_violating_pins 5_6_patch_slew] {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || $pin eq "NULL" || [$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        if {![$driver is_top_level_port]} {
+            dict set wires $pin_name [get_full_name $driver]
+        }
+    }
+}
+puts "slew patch: [insert_repeaters $wires 40.0] repeaters on [dict size $wires] wires"
 
 # Swap what still fails setup to SLVT
 swap_critical_vt 30 4
