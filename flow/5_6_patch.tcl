@@ -57,6 +57,9 @@ proc insert_repeaters {wires step} {
     return $repeaters
 }
 
+# Bring late port registers back within the port window
+advance_late_port_registers clk 35.0
+
 # Split the gate clones that drive slow clock pins
 # A clone drives up to eight registers, which placement spread over up to 92 um (route-5b: u_segment.u_x_gate
 # .u_icg_split20, 92.6 ps of clock slew at SS, where the limit is 60 ps at TT), and upsizing stopped at ICGx5. The
