@@ -49,10 +49,6 @@ trim_control_clock_cells 4.0
 # repair here cannot see it. Two HB4xp67 cells add about 100 ps at SS and 60 ps at FF.
 delay_pin_by u_ctrl_reset.stage1\$_DFF_P_/D HB4xp67_ASAP7_75t_L 2
 
-# Put the far loads of long nets behind buffers of their own
-# The threshold leaves room for the second route, which took the worst load edge of route-5 from 338 to 551 ps.
-split_far_loads 200.0 12.0 15.0
-
 # Repair slew, setup and hold on the extracted wires
 # New and rebuffered nets carry no wire until they are routed, so their delays read short here.
 repair_design

@@ -308,3 +308,13 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - 0
      - 13,266
      - :doc:`route-5`
+   * - route-6
+     - e6b2887 (route-5's routed base; repair stage of eab2299), THREADS=14
+     - repair with split far loads (672 nets), kept clock wires and rehomed port groups; second detailed route stopped after 6 rounds (17,798 violations, not converging)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 17,798 (round 5)
+     - not reached
+     - :doc:`route-6`
