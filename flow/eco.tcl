@@ -23,6 +23,7 @@ proc path_logic_cells {path_end} {
     set pins [[$path_end path] pins]
     foreach pin [lrange $pins 1 end] {
         if {[get_property $pin is_register_clock]} break
+        if {[$pin is_top_level_port]} continue
         set inst [$pin instance]
         set master [get_property [get_lib_cells -of_objects $inst] name]
         if {![string match *_ASAP7_75t_L $master]} continue
@@ -246,6 +247,7 @@ proc advance_late_port_registers {clock margin} {
     # Group the port registers by the cell whose clock input moves
     set groups {}
     set movers {}
+    set data_pins {}
     foreach pin_name [port_register_pins $clock] {
         if {![dict exists $latencies $pin_name slow] || ![dict exists $latencies $pin_name fast]} continue
         set register [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
@@ -258,6 +260,11 @@ proc advance_late_port_registers {clock margin} {
             dict lappend groups [$mover getName] $corner [dict get $latencies $pin_name $corner]
         }
         dict set movers [$mover getName] $mover
+        foreach iterm [concat [$register getITerms] [$mover getITerms]] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE}} {
+                dict lappend data_pins [$mover getName] [sta::find_pin [string map {\\ ""} [$iterm getName]]]
+            }
+        }
     }
 
     # Choose the stages to take out of each late group
@@ -283,6 +290,7 @@ proc advance_late_port_registers {clock margin} {
         if {[dict get $late slow] <= 0 && [dict get $late fast] <= 0} continue
         set net [$input getNet]
         set gained {slow 0.0 fast 0.0}
+        set stages 0
         set shared 0
         while {([dict get $gained slow] < [dict get $late slow] || [dict get $gained fast] < [dict get $late fast]) \
                 && !$shared} {
@@ -308,15 +316,21 @@ proc advance_late_port_registers {clock margin} {
             if {$index eq ""} {
                 set index [clock_net_index $clock]
             }
-            set entry [nearby_clock_net [dict get $movers $name] $index $times $start $low $high 25.0 5.0 $taken]
+            set afford 1e9
+            foreach pin [expr {[dict exists $data_pins $name] ? [dict get $data_pins $name] : {}}] {
+                if {$pin eq "" || $pin eq "NULL"} continue
+                set afford [expr {min($afford, [get_property $pin slack_max] - 10.0)}]
+            }
+            lassign [nearby_clock_net [dict get $movers $name] $index $times $start $low $high 25.0 5.0 $taken \
+                $afford] entry stages
             if {$entry ne ""} {
                 lassign $entry net cx cy slow fast
-                set gained [dict create slow [expr {[dict get $start slow] - $slow}] \
-                    fast [expr {[dict get $start fast] - $fast}]]
+                set gained [dict create slow [expr {[dict get $start slow] - $slow - 27.0 * $stages}] \
+                    fast [expr {[dict get $start fast] - $fast - 14.0 * $stages}]]
                 dict incr taken [$net getName]
                 incr rehomed
-                puts [format "late port group %s joins clock net %s, %.1f ps earlier at slow, %.1f at fast" \
-                    $name [$net getName] [dict get $gained slow] [dict get $gained fast]]
+                puts [format "late port group %s joins clock net %s behind %d buffers, %.1f ps earlier at slow, %.1f at fast, %.1f ps of setup room" \
+                    $name [$net getName] $stages [dict get $gained slow] [dict get $gained fast] $afford]
             } else {
                 puts [format "late port group %s stays %.1f ps late at slow, %.1f at fast: no clock net fits" $name \
                     [expr {[dict get $late slow] - [dict get $gained slow]}] \
@@ -324,13 +338,14 @@ proc advance_late_port_registers {clock margin} {
             }
         }
         if {$net ne [$input getNet]} {
-            lappend moves $input $net $gained
+            lappend moves $input $net $gained $stages
         }
     }
 
     # Move the clock inputs and remove the buffers left without load
     set removed 0
-    foreach {input net gained} $moves {
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    foreach {input net gained stages} $moves {
         set old [$input getNet]
         $input disconnect
         $input connect $net
@@ -342,6 +357,13 @@ proc advance_late_port_registers {clock margin} {
             incr removed
             if {$upstream eq $net} break
             set old $upstream
+        }
+        lassign [$input getAvgXY] found x y
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+                -load_pins [sta::find_pin [string map {\\ ""} [$input getName]]] \
+                -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+                -buffer_name port_clock_delay -net_name port_clock_delay_net
         }
     }
     puts [format "%d clock inputs of late port registers moved up the %s tree or to a nearby net (%d), %d buffers removed" \
@@ -533,7 +555,7 @@ proc hold_path_cells {path_end} {
     set found {}
     foreach pin [lrange [[$path_end path] pins] 1 end] {
         if {[get_property $pin is_register_clock]} break
-        if {[get_property $pin direction] ne "output"} continue
+        if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
         set inst [$pin instance]
         if {$inst eq "NULL" || $inst eq ""} continue
         set master [get_property [get_lib_cells -of_objects $inst] name]
@@ -872,24 +894,33 @@ proc clock_net_index {clock {max_loads 14}} {
 
 # A clock net near a late mover whose arrival brings the mover's registers inside the window at both corners
 # times: each corner's register arrivals below the mover; start: each corner's arrival at the mover's clock input.
-# The registers keep their delay below the mover, and the window is narrowed by `guard` ps on each side. The nearest
-# net within `reach` um serves; each net takes at most three movers.
-proc nearby_clock_net {mover index times start low high reach guard taken} {
+# The registers keep their delay below the mover, and the window is narrowed by `guard` ps on each side. A capture
+# clock that moves earlier takes the same time from the setup slack of the paths into it, so a move may take at most
+# `afford` ps at the slow corner, and a net that would take more is reached through BUFx4 stages of about 27 ps at
+# slow and 14 ps at fast (route-5c trial: the nearest net took command_seen[0] 130 ps earlier and its scan input
+# missed setup by 36.6 ps). Of the nets within `reach` um, the one with the fewest stages serves, then the latest.
+# Each net takes at most three movers. Returns the index entry and the number of stages.
+proc nearby_clock_net {mover index times start low high reach guard taken afford} {
     set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set step {slow 27.0 fast 14.0}
     lassign [$mover getLocation] mx my
     set mx [expr {$mx / $dbu}]
     set my [expr {$my / $dbu}]
     set own [[$mover findITerm CLK] getNet]
     set best ""
-    set best_distance $reach
+    set best_stages 0
+    set best_slow -1e9
     foreach entry $index {
         lassign $entry net cx cy slow fast
         if {$net eq $own} continue
         if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 3} continue
-        set distance [expr {abs($cx - $mx) + abs($cy - $my)}]
-        if {$distance > $best_distance} continue
+        if {abs($cx - $mx) + abs($cy - $my) > $reach} continue
+        set gain [expr {[dict get $start slow] - $slow}]
+        set stages [expr {$gain > $afford ? int(ceil(($gain - $afford) / [dict get $step slow])) : 0}]
+        if {$stages > 4} continue
         set fits 1
         foreach corner {slow fast} target [list $slow $fast] {
+            set target [expr {$target + $stages * [dict get $step $corner]}]
             set below_min [expr {[tcl::mathfunc::min {*}[dict get $times $corner]] - [dict get $start $corner]}]
             set below_max [expr {[tcl::mathfunc::max {*}[dict get $times $corner]] - [dict get $start $corner]}]
             if {$target + $below_min < [dict get $low $corner] + $guard || \
@@ -897,10 +928,13 @@ proc nearby_clock_net {mover index times start low high reach guard taken} {
                 set fits 0
             }
         }
-        if {$fits} {
+        if {!$fits} continue
+        set arrival [expr {$slow + $stages * [dict get $step slow]}]
+        if {$best eq "" || $stages < $best_stages || ($stages == $best_stages && $arrival > $best_slow)} {
             set best $entry
-            set best_distance $distance
+            set best_stages $stages
+            set best_slow $arrival
         }
     }
-    return $best
+    return [list $best $best_stages]
 }
