@@ -161,35 +161,49 @@ puts "slew patch: [insert_repeaters $wires 40.0] repeaters on [dict size $wires]
 # Swap what still fails setup to SLVT
 swap_critical_vt 30 4
 
+# Repair hold with delay cells
+# Late port registers that move earlier launch earlier too, and the next flop of their scan chain then misses hold
+# (a first try on route-5b's database read -89 ps at FF after the moves).
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5
+
 # Put delay cells ahead of the endpoints that still miss hold
-# The Vt stage leaves a few endpoints short where no cell on the path has setup room, such as a scan output wired
-# straight into the next SI (route-5b: -9.6 ps at FF). A cell goes in beside the endpoint only where the endpoint
-# keeps 60 ps of setup slack, and a pass adds at most one cell an endpoint.
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}]
+# The Vt stage and the repair leave a few endpoints short, such as a scan output wired straight into the next SI
+# (route-5b: -9.6 ps at FF). A cell goes in beside the endpoint, sized to the shortfall, only where the endpoint
+# keeps setup slack for it, and a pass adds at most one cell an endpoint.
 set patched 0
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= 6} {incr pass} {
     set ends [find_timing_paths -path_delay min -scenes {fast slow} -group_path_count 1000 \
         -endpoint_path_count 1 -slack_max 3.0]
-    set pins [lsort -unique [lmap path_end $ends { get_full_name [$path_end pin] }]]
+    set shortfalls {}
+    foreach path_end $ends {
+        set name [get_full_name [$path_end pin]]
+        set need [expr {3.0 - [sta::time_sta_ui [$path_end slack]]}]
+        if {![dict exists $shortfalls $name] || [dict get $shortfalls $name] < $need} {
+            dict set shortfalls $name $need
+        }
+    }
     set added 0
-    foreach pin_name $pins {
+    dict for {pin_name need} $shortfalls {
         set pin [sta::find_pin $pin_name]
         if {[$pin is_top_level_port]} continue
-        if {[get_property $pin slack_max] < 60.0} {
-            puts "hold patch: $pin_name keeps too little setup slack"
+        lassign [expr {$need > 40.0 ? {HB4xp67 130.0} : $need > 20.0 ? {HB3xp67 100.0} : \
+            $need > 10.0 ? {HB2xp67 70.0} : {HB1xp67 50.0}}] cell room
+        if {[get_property $pin slack_max] < $room} {
+            puts [format "hold patch: %s keeps too little setup slack for %s (%.1f ps short)" $pin_name $cell $need]
             continue
         }
         set inst [sta::sta_to_db_inst [$pin instance]]
         set iterm [$inst findITerm [get_property $pin lib_pin_name]]
         lassign [$iterm getAvgXY] found x y
-        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
+        insert_buffer -buffer_cell ${cell}_ASAP7_75t_L -load_pins $pin \
             -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
             -buffer_name hold_patch -net_name hold_patch_net
         incr added
     }
     incr patched $added
     puts [format "hold patch pass %d: %d endpoints under 3 ps, %d cells added, hold WNS %s ps fast, %s ps slow" \
-        $pass [llength $pins] $added \
+        $pass [dict size $shortfalls] $added \
         [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 1] \
         [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] min] 1]]
     if {!$added} break
