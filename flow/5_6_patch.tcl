@@ -23,6 +23,7 @@ set_global_routing_layer_adjustment M4-M7 0.05
 remove_fillers
 global_route -start_incremental
 set snapshot [netlist_snapshot]
+set clock_pins [clock_net_pins]
 
 # Put repeaters evenly along driver-to-load wires, one for every `step` um and at most three
 proc insert_repeaters {wires step} {
@@ -231,8 +232,11 @@ foreach net [lsort -unique $touched_nets] {
 }
 puts "hold patch: $patched cells, [dict size $changed] changed cells, $destroyed wires destroyed"
 
-# Route in detail, and again with the nets of any cell whose pin has no access point
-set attempts [expr {[dict size $changed] ? 4 : 0}]
+# Route in detail, and lay every signal wire again if the router finds a pin without access
+# A detailed route of the touched nets alone stopped on pins without access points (DRT-1231) in its second round,
+# on a different untouched pin in each of four tries, also after the nets of each such cell were destroyed
+# (route-5c). The fallback keeps the wires of the clock nets that no edit touched, as the repair stage does.
+set attempts [expr {[dict size $changed] ? 2 : 0}]
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     set log $reports/5_6_patch_route_$attempt.log
     set failed [catch {tee -file $log [list detailed_route -output_drc $reports/5_6_patch_drc.rpt \
@@ -241,18 +245,11 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     set handle [open $log]
     set found [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
     close $handle
-    if {![llength $found] || $attempt == 4} {
+    if {![llength $found] || $attempt == $attempts} {
         error $error
     }
-    foreach {line pin} $found {
-        foreach other [[[$block findITerm $pin] getInst] getITerms] {
-            set net [$other getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        puts "Routing again the nets of the cell of $pin, which had no access point"
-    }
+    puts "Pin [lindex $found 1] had no access point, so every signal wire is laid again"
+    unroute_signal_nets $clock_pins $snapshot
 }
 
 # Fill the free sites again and check
