@@ -143,23 +143,9 @@ set repeaters [insert_repeaters $wires 50.0]
 puts [format "setup patch: %d repeaters, setup WNS %s ps at slow" $repeaters \
     [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 1]]
 
-# Split the far loads of nets that still break the slew limit
-split_far_loads 300.0 12.0 15.0
-
-# Put repeaters on the long wires to single loads that still break it
-set wires {}
-foreach pin_name [slew_violating_pins 5_6_patch_slew] {
-    set pin [sta::find_pin $pin_name]
-    if {$pin eq "" || $pin eq "NULL" || [$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-        if {![$driver is_top_level_port]} {
-            dict set wires $pin_name [get_full_name $driver]
-        }
-    }
-}
-puts "slew patch: [insert_repeaters $wires 40.0] repeaters on [dict size $wires] wires"
-
 # Swap what still fails setup to SLVT
+# Slew is not patched here. In route-5c, 57 split buffers and 5 repeaters for slew went into the densest block of the
+# core (x 120 to 180 um, y 60 to 100 um), and the router stalled there at about 2,500 violations.
 swap_critical_vt 30 4
 
 # Repair hold with delay cells
@@ -232,11 +218,13 @@ foreach net [lsort -unique $touched_nets] {
 }
 puts "hold patch: $patched cells, [dict size $changed] changed cells, $destroyed wires destroyed"
 
-# Route in detail, and lay every signal wire again if the router finds a pin without access
-# A detailed route of the touched nets alone stopped on pins without access points (DRT-1231) in its second round,
-# on a different untouched pin in each of four tries, also after the nets of each such cell were destroyed
-# (route-5c). The fallback keeps the wires of the clock nets that no edit touched, as the repair stage does.
-set attempts [expr {[dict size $changed] ? 2 : 0}]
+# Route in detail, and route again around any pin that the router finds without access
+# A detailed route of the touched nets stopped on pins without access points (DRT-1231) in three tries of four
+# (route-5c), each time on another untouched pin at the start of the second round, about ten minutes in. A failed
+# try frees the nets of every cell within 2 um of the pin, and the last try lays every signal wire again, keeping
+# those of the clock nets that no edit touched, as the repair stage does.
+set attempts [expr {[dict size $changed] ? 4 : 0}]
+set margin [expr {int(2.0 * $dbu)}]
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     set log $reports/5_6_patch_route_$attempt.log
     set failed [catch {tee -file $log [list detailed_route -output_drc $reports/5_6_patch_drc.rpt \
@@ -248,8 +236,28 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     if {![llength $found] || $attempt == $attempts} {
         error $error
     }
-    puts "Pin [lindex $found 1] had no access point, so every signal wire is laid again"
-    unroute_signal_nets $clock_pins $snapshot
+    if {$attempt == $attempts - 1} {
+        puts "Pin [lindex $found 1] had no access point, so every signal wire is laid again"
+        unroute_signal_nets $clock_pins $snapshot
+        continue
+    }
+    foreach {line pin} $found {
+        set box [[[$block findITerm $pin] getInst] getBBox]
+        set freed 0
+        foreach inst [$block getInsts] {
+            set other [$inst getBBox]
+            if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin || \
+                    [$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr freed
+                }
+            }
+        }
+        puts "Routing again $freed nets around $pin, which had no access point"
+    }
 }
 
 # Fill the free sites again and check
