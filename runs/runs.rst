@@ -318,3 +318,13 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - 17,798 (round 5)
      - not reached
      - :doc:`route-6`
+   * - route-5c
+     - e6b2887 (route-5b's database; patch stage of 5ec0e2e), THREADS=14
+     - patch stage: late port groups, 9 clone splits, 17 setup repeaters, slew split and repeaters, hold repair; routing stopped in its fourth try (DRT-1231 in three, then 2,478 violations after 11 rounds)
+     - -1.5 (before routing, new nets unwired)
+     - not reached
+     - +5.0 (before routing)
+     - 0
+     - 2,478 (round 10)
+     - not reached
+     - :doc:`route-5c`
