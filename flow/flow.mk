@@ -103,8 +103,9 @@ $(BUILD_DIR)/5_5_vt.stamp: $(BUILD_DIR)/5_4_eco.odb FORCE
 $(BUILD_DIR)/5_6_patch.stamp: $(BUILD_DIR)/5_5_vt.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/5_5_vt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/5_6_patch.tcl $(SDC_FILE),)
 
-$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_6_patch.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/5_6_patch.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/6_final.tcl $(SDC_FILE),)
+# The patch stage stays out of the chain: its routing stalled in the densest block of the core (route-5c, route-5d).
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_5_vt.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/5_5_vt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/6_final.tcl $(SDC_FILE),)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	@mkdir -p $(BUILD_DIR)/tmp

@@ -80,3 +80,42 @@ The densest block of the core takes no new cells. Slew is not patched in this st
 (aa58c5e). Against ``DRT-1231``, a failed
 try frees the nets of every cell within 2 um of the pin, and the last of four tries lays every
 signal wire again with the untouched clock nets kept. route-5d runs the stage so changed.
+
+route-5d: the same stage without the slew step
+----------------------------------------------
+
+route-5d ran the patch stage of aa58c5e the same way on the same database. Its edits were those
+of route-5c less the slew step, 60 new and 9 moved cells. Routing stopped on a pin without access
+point twice, on the first two pins that route-5c had met, and the third try, with the nets of 215
+cells around the second pin freed, ran all 64 rounds::
+
+    try 1: DRT-1231 on u_readout.u_skid.g_entry[1].entry[155] SE, at pin access
+    try 2: 3,211, 456, then DRT-1231 on u_decode.u_escape.classify_waiting[4] SI
+    try 3: 4,943, 972, 748, 495, 414, 395, 378, ... 367 after round 64
+    5_6_patch DRC markers: 367
+
+The 367 markers lie in the same block, on the nets of the setup repeaters
+(``long_wire_patch_net*``, ``net35057``, ``net11135``) and of the new clone
+``u_segment.u_tab_gate.u_icg_split35_far``. The final stage, run by hand on this database, read::
+
+    6_final setup at slow: WNS -204.1 ps, TNS -7055.6 ps
+    6_final hold at fast: WNS -38.0 ps, TNS -107.7 ps
+    clk clock-pin slew at slow: worst 185.1 ps at u_segment.tab_slot_data[41]$_DFF_P_/CLK, 16 of 13776 pins over 60 ps
+    port window at slow: worst 40.0 ps from the mean 554.0 ps, 0 port registers over 50 ps
+    port window at fast: worst 34.8 ps from the mean 349.2 ps, 0 port registers over 50 ps
+
+The worst setup path runs through a repeater whose nets the router took around the block
+(``_63446_/Y`` drives 55.2 fF with a 371.7 ps edge). No GDS was written and sign-off did not run.
+Only the port window came out as intended. Every port register of ``clk`` lies within 40 ps of
+the mean at both corners, where route-5 had 30 over 50 ps.
+
+Conclusion
+----------
+
+A patch on the routed lane does not route in this block. Its incremental routes keep their
+neighbours' wires, and the block has no room left for them. The patch stage is therefore out of
+the default flow again, and ``6_final`` reads the Vt stage's database as in route-5b. Its edits
+must move ahead of the repair stage's second route, which lays every signal wire again and
+converged with 3,206 new cells in route-5. The port-group moves already sit there. The clone
+split and the setup repeaters must keep out of this block, or the block must get more room at
+placement.

@@ -328,3 +328,13 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - 2,478 (round 10)
      - not reached
      - :doc:`route-5c`
+   * - route-5d
+     - e6b2887 (route-5b's database; patch stage of aa58c5e), THREADS=14
+     - patch stage without the slew step: routing ends with 367 DRC markers after 64 rounds (DRT-1231 in two tries); final stage by hand, no GDS
+     - -204.1 (flow, extracted, shorts in place)
+     - -7,056 (flow)
+     - -38.0 (flow, FF)
+     - 0
+     - 367
+     - 13,275
+     - :doc:`route-5c`
