@@ -15,12 +15,23 @@ standard cells.
 from synthesis to GDS at full size, with full scan, clock gates split into clones of eight
 registers on ICGx4, SRAMs clocked from the register tree, and repair stages on the extracted
 wires of the routed lane: they swap failing logic to SLVT, move late port registers up the clock
-tree, repair slew, setup and hold, route the lane again and swap Vt once more for setup, slew
-and hold. route-5 rebuilt the lane from an empty build folder and routes clean. The latest full
-`signoff run` (route-5b: route-5's metal with the Vt stage of fcf0935) ends in `SIGNOFF OPEN`:
-25 checks pass, none fails, and slack (setup -24.7 ps, hold -9.6 ps at FF), clocks and
-electrical stay open (see `runs/route-5.rst`). `runs/signoff.csv` holds its figures, and the open items stand
-in `signoff/pending`.
+tree or onto a nearby clock net, repair slew, setup and hold, route the lane again and swap Vt
+once more for setup, slew and hold. route-5 rebuilt the lane from an empty build folder and
+routes clean. The latest full `signoff run` (route-5b: route-5's metal with the Vt stage of
+fcf0935) ends in `SIGNOFF OPEN`: 25 checks pass, none fails, and slack (setup -24.7 ps, hold
+-9.6 ps at FF), clocks and electrical stay open (see `runs/route-5.rst`). `runs/signoff.csv`
+holds its figures, and the open items stand in `signoff/pending`.
+
+Three later attempts to close those items on routed metal did not route (`runs/route-6.rst`,
+`runs/route-5c.rst`): every edit that they put into the densest block of the core (x 120 to
+180 um, y 60 to 100 um) left the router stalled there. The repair stage of the committed flow
+differs from route-5's in two ways that no finished run has tested yet. It keeps the wires of
+untouched clock nets, and it moves late port groups onto nearby clock nets within their setup
+slack.
+
+The throughput bound is missed for URIs with dot segments: 35 cycles a URI against 18 when most
+beats end a written segment and then `..` (`scripts/dot_throughput.sh`, design review row T1).
+The sign-off bench's workload has no dot segments and reads 15.
 
 ## RTL freeze and outline
 
@@ -39,7 +50,7 @@ outline computed from it (cells and macros at 47% of the core, about 4:1) is fix
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | -210.0 ps, TNS -108.5 ns after extraction (route-2); -24.7 ps, TNS -71 ps, 9 endpoints after repair on extracted wires (`signoff run`) | route-2, e6b2887, scripts ecccdaf; route-5, e6b2887, scripts 412ef89 |
 | Control clock | 500 MHz, derived 2:1 | met; trees +1.5 ps (SS) and -7.2 ps (FF) apart at the crossing registers after extraction, within the 10 ps target (`scripts/clock_balance_check.tcl`) | route-5, e6b2887, scripts 412ef89 |
-| Hold | 8 ps at FF | met at SS; -2.2 ps at TT and -9.6 ps at FF in func and shift (1 and 5 endpoints) (`signoff run`); route-5 read -19.7 ps before the hold pass took launching flops | route-5b, e6b2887, route-5's metal, Vt stage of fcf0935 |
+| Hold | 8 ps at FF | met at SS; -2.2 ps at TT and -9.6 ps at FF in func and shift (1 and 5 endpoints) (`signoff run`); route-5 read -19.7 ps before the hold pass took launching flops. The flow's final report read +2.9 ps on the same database, because it left the RVT cells untimed (fixed in 6bc5ab6) | route-5b, e6b2887, route-5's metal, Vt stage of fcf0935 |
 | Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles on the workload, which has no dot segments (`bench_uri_cycles`); **missed** with dot segments: 35 cycles when most beats end a written segment and then `..` (`scripts/dot_throughput.sh`, fails; design review T1) | signoff bench, e6b2887; dotload, 00099ab on the RTL of e6b2887 |
 | Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles on all 16 banks, 476 reads, on the RTL and the final netlist (`scripts/readout_latency.sh`) | route-5, e6b2887, scripts 412ef89 |
 | Cells | about 50,000, `EVENTS_PER_CYCLE` set within 2 to 6 to come nearest | 60,358 at 2 after synthesis; 89,654 with scan, split gates, clock tree, hold cells and repair | place-7, route-5, e6b2887 |
@@ -47,7 +58,7 @@ outline computed from it (cells and macros at 47% of the core, about 4:1) is fix
 | Vt mix | SLVT at most 35% of cells | 6.4% (5,731 SLVT cells of 89,654; `scripts/vt_mix.py`) | route-5, e6b2887, scripts 412ef89 |
 | Signal layers | M1 to M7, M8 and M9 power | global route on M2 to M7 (clocks on M4 to M7) without overflow; both detailed routes end with no violation (16 and 33 rounds); `signoff` drc and lvs pass | route-5, e6b2887, scripts 412ef89 |
 | Static IR drop | within 3% per rail | 2.1% in `signoff` ir (static, supplies over the M9 pins; SRAM power from Liberty only, an estimate) | route-5, e6b2887, scripts 412ef89 |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | pass; 99.6% and 99.4%; 96.7% of mutants, 100% of control mutants | route-4 `signoff run`, e6b2887; bench, coverage and mutants pass again in route-5 |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | pass; 99.6% and 99.4%; 96.7% of mutants, 100% of control mutants; the one mutant counted equivalent is proved so on valid data by k-induction (`make formal`, `runs/function.rst`) | route-4 `signoff run`, e6b2887; bench, coverage and mutants pass again in route-5 |
 | Scan | full scan, 8 chains, never mixing clocks | 7 chains on `clk` and 1 on `ctrl_clk`; the shift simulation passes through all 8 chains (13,847 flops) on the final netlist | route-5, e6b2887, scripts 412ef89 |
 
 The cell count is above the planned 50,000 at every setting of `EVENTS_PER_CYCLE`. The segment
@@ -76,13 +87,19 @@ the placed database, and the floorplan check.
 `make signoff` empties `build/urc_lane`, rebuilds it to GDS, runs `signoff run signoff/urc_lane.toml`
 in full and then the project's own checks (`scripts/project_checks.sh`): the scan shift and the
 four-state reset simulations on the final netlist, the floorplan and routing-layer check, the Vt
-mix, the clock balance and the read-out latency on every bank. It takes hours and runs outside CI.
+mix, the clock balance, the read-out latency on every bank and the throughput with dot segments.
+It takes hours and runs outside CI. The last of these checks fails on the frozen RTL (35 cycles
+against 18), so `make checks` and `make signoff` fail until it is fixed.
 `make handoff` writes the GDS, LEF abstract, Liberty views, netlist, SPEF and SDC into
-`build/urc_lane/handoff/`, one OpenROAD session a corner.
+`build/urc_lane/handoff/`, one OpenROAD session a corner. Its script, run by hand on route-5b's
+final database, read setup -24.7 ps in the slow view and hold -9.6 ps in the fast view, as
+sign-off does. `make patch` builds the patch stage (`flow/5_6_patch.tcl`), which is not part of
+the default flow because its routing did not converge (route-5c, route-5d).
 
 | Command | What it does |
 |---|---|
 | `make synth floorplan pdn place cts grt route eco vt final gds` | the flow stages, each with a checkpoint in `build/urc_lane/` |
+| `make patch` | the patch stage on the Vt stage's database, outside the default flow |
 | `make signoff` | the full rebuild, the sign-off command and the project's checks |
 | `make checks` | the project's checks on the current build |
 | `make handoff` | the hand-off views |
