@@ -18,12 +18,93 @@ report_stage_timing 5_5_vt_before
 # Swap the logic of failing setup paths to SLVT
 swap_critical_vt 30 8
 
+# Swap the flops at both ends of failing setup paths to SLVT
+# The logic of these paths is on SLVT already, and the flops' clock-to-output and setup time are what is left
+# (route-5b's database: setup -24.7 to -4.6 ps with 10 flops swapped, hold unchanged).
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set flops {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max 0] {
+        set pins [[$path_end path] pins]
+        set end_pin [lindex $pins 0]
+        if {![$end_pin is_top_level_port]} {
+            dict set flops [get_full_name [$end_pin instance]] [$end_pin instance]
+        }
+        foreach pin $pins {
+            if {[get_property $pin is_register_clock]} {
+                dict set flops [get_full_name [$pin instance]] [$pin instance]
+                break
+            }
+        }
+    }
+    set swapped 0
+    dict for {name inst} $flops {
+        set master [get_property [get_lib_cells -of_objects $inst] name]
+        if {![regexp {^(SDF|DFF)} $master] || ![regexp {_(L|R)$} $master]} continue
+        set twin [lindex [get_lib_cells [regsub {_(L|R)$} $master _SL]] 0]
+        if {![llength $twin]} continue
+        replace_cell $inst $twin
+        incr swapped
+    }
+    puts [format "flop swap pass %d: %d flops to SLVT, setup WNS %s ps" $pass $swapped \
+        [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 1]]
+    if {!$swapped} break
+}
+swap_critical_vt 30 4
+
 # Sharpen the edges that break the slew limit with SLVT drivers
 set slew_drivers [swap_slew_drivers]
 
 # Slow the cells of failing hold paths by one Vt step where setup has room
 # A cell keeps 25 ps of setup slack and an output edge under 200 ps at the slow corner; the slew drivers stay.
 swap_hold_vt 25.0 200.0 8 $slew_drivers
+
+# Speed up the capture clocks of hold paths that still fail
+# Skew balancing put delay buffers (clock_skew_delay*) on some branches, and the worst hold path of route-5b captures
+# 58 ps after its launch through two of them. Such buffers on a failing capture path go to SLVT one at a time, nearest
+# the flop first, and a swap that takes setup below zero or makes hold worse anywhere is undone.
+set block [ord::get_db_block]
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay min -scenes {fast slow} -group_path_count 100 \
+            -endpoint_path_count 1 -slack_max 0] {
+        set end_pin [$path_end pin]
+        if {[$end_pin is_top_level_port]} continue
+        set net [[[sta::sta_to_db_inst [$end_pin instance]] findITerm CLK] getNet]
+        for {set depth 0} {$depth < 8 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match clock_skew_delay* [$inst getName]] && [string match *_ASAP7_75t_L $master]} {
+                dict set candidates [$inst getName] 1
+            }
+            set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+            if {[$inst findITerm $input] eq "NULL"} break
+            set net [[$inst findITerm $input] getNet]
+        }
+    }
+    set kept 0
+    foreach name [dict keys $candidates] {
+        set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+        set fast [sta::worst_slack_scene [sta::find_scene fast] min]
+        set slow [sta::worst_slack_scene [sta::find_scene slow] min]
+        set inst [get_cells $name]
+        set master [get_property [get_lib_cells -of_objects $inst] name]
+        replace_cell $inst [lindex [get_lib_cells [regsub {_L$} $master _SL]] 0]
+        set setup_after [sta::worst_slack_scene [sta::find_scene slow] max]
+        if {$setup_after < min($setup, 0.0) || [sta::worst_slack_scene [sta::find_scene fast] min] < $fast || \
+                [sta::worst_slack_scene [sta::find_scene slow] min] < $slow} {
+            replace_cell $inst [lindex [get_lib_cells $master] 0]
+        } else {
+            incr kept
+        }
+    }
+    puts [format "clock delay swap pass %d: %d candidates, %d kept, hold WNS %s ps fast, %s ps slow" $pass \
+        [dict size $candidates] $kept [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 1] \
+        [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] min] 1]]
+    if {!$kept} break
+}
 lassign [vt_counts] cells slvt
 puts [format "vt pass: SLVT %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 report_stage_timing 5_5_vt
