@@ -338,3 +338,13 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - 367
      - 13,275
      - :doc:`route-5c`
+   * - route-5e
+     - e6b2887 (route-5's metal; Vt, final and GDS stages of b066b48), THREADS=8
+     - SLVT flops on failing setup paths and SLVT skew delay buffers on failing hold captures, GDS and full sign-off
+     - -4.6 (sign-off)
+     - -4.6 (sign-off)
+     - -6.7 (func and shift FF); +3.5 (TT); +17.2 (SS)
+     - 0
+     - 0
+     - 13,266
+     - :doc:`route-5e`

@@ -17,10 +17,10 @@ registers on ICGx4, SRAMs clocked from the register tree, and repair stages on t
 wires of the routed lane: they swap failing logic to SLVT, move late port registers up the clock
 tree or onto a nearby clock net, repair slew, setup and hold, route the lane again and swap Vt
 once more for setup, slew and hold. route-5 rebuilt the lane from an empty build folder and
-routes clean. The latest full `signoff run` (route-5b: route-5's metal with the Vt stage of
-fcf0935) ends in `SIGNOFF OPEN`: 25 checks pass, none fails, and slack (setup -24.7 ps, hold
--9.6 ps at FF), clocks and electrical stay open (see `runs/route-5.rst`). `runs/signoff.csv`
-holds its figures, and the open items stand in `signoff/pending`.
+routes clean. The latest full `signoff run` (route-5e: route-5's metal with the Vt stage of
+b066b48) ends in `SIGNOFF OPEN`: 25 checks pass, none fails, and slack (setup -4.6 ps at one
+endpoint, hold -6.7 ps at FF at three), clocks and electrical stay open (see `runs/route-5e.rst`).
+`runs/signoff.csv` holds its figures, and the open items stand in `signoff/pending`.
 
 Three later attempts to close those items on routed metal did not route (`runs/route-6.rst`,
 `runs/route-5c.rst`): every edit that they put into the densest block of the core (x 120 to
@@ -48,14 +48,14 @@ outline computed from it (cells and macros at 47% of the core, about 4:1) is fix
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | -210.0 ps, TNS -108.5 ns after extraction (route-2); -24.7 ps, TNS -71 ps, 9 endpoints after repair on extracted wires (`signoff run`) | route-2, e6b2887, scripts ecccdaf; route-5, e6b2887, scripts 412ef89 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | -210.0 ps, TNS -108.5 ns after extraction (route-2); -4.6 ps at 1 endpoint after repair on extracted wires and the Vt stage (`signoff run`) | route-2, e6b2887, scripts ecccdaf; route-5e, e6b2887, route-5's metal, Vt stage of b066b48 |
 | Control clock | 500 MHz, derived 2:1 | met; trees +1.5 ps (SS) and -7.2 ps (FF) apart at the crossing registers after extraction, within the 10 ps target (`scripts/clock_balance_check.tcl`) | route-5, e6b2887, scripts 412ef89 |
-| Hold | 8 ps at FF | met at SS; -2.2 ps at TT and -9.6 ps at FF in func and shift (1 and 5 endpoints) (`signoff run`); route-5 read -19.7 ps before the hold pass took launching flops. The flow's final report read +2.9 ps on the same database, because it left the RVT cells untimed (fixed in 6bc5ab6) | route-5b, e6b2887, route-5's metal, Vt stage of fcf0935 |
+| Hold | 8 ps at FF | +17.2 ps at SS and +3.5 ps at TT; -6.7 ps at FF in func and shift (3 endpoints, TNS -12.0 ps) (`signoff run`). The flow's final report now reads the RVT views and equals sign-off (6bc5ab6); it had read +2.9 ps on route-5b where sign-off read -9.6 ps | route-5e, e6b2887, route-5's metal, Vt stage of b066b48 |
 | Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles on the workload, which has no dot segments (`bench_uri_cycles`); **missed** with dot segments: 35 cycles when most beats end a written segment and then `..` (`scripts/dot_throughput.sh`, fails; design review T1) | signoff bench, e6b2887; dotload, 00099ab on the RTL of e6b2887 |
 | Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles on all 16 banks, 476 reads, on the RTL and the final netlist (`scripts/readout_latency.sh`) | route-5, e6b2887, scripts 412ef89 |
 | Cells | about 50,000, `EVENTS_PER_CYCLE` set within 2 to 6 to come nearest | 60,358 at 2 after synthesis; 89,654 with scan, split gates, clock tree, hold cells and repair | place-7, route-5, e6b2887 |
 | Outline | about 4:1, 47%, fixed at RTL freeze | see above | place-7, e6b2887 |
-| Vt mix | SLVT at most 35% of cells | 6.4% (5,731 SLVT cells of 89,654; `scripts/vt_mix.py`) | route-5, e6b2887, scripts 412ef89 |
+| Vt mix | SLVT at most 35% of cells | 6.4% (5,746 SLVT cells of 89,654; `scripts/vt_mix.py`) | route-5e, e6b2887, Vt stage of b066b48 |
 | Signal layers | M1 to M7, M8 and M9 power | global route on M2 to M7 (clocks on M4 to M7) without overflow; both detailed routes end with no violation (16 and 33 rounds); `signoff` drc and lvs pass | route-5, e6b2887, scripts 412ef89 |
 | Static IR drop | within 3% per rail | 2.1% in `signoff` ir (static, supplies over the M9 pins; SRAM power from Liberty only, an estimate) | route-5, e6b2887, scripts 412ef89 |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | pass; 99.6% and 99.4%; 96.7% of mutants, 100% of control mutants; the one mutant counted equivalent is proved so on valid data by k-induction (`make formal`, `runs/function.rst`) | route-4 `signoff run`, e6b2887; bench, coverage and mutants pass again in route-5 |
