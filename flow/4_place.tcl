@@ -20,8 +20,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Fail on an illegal macro
 check_macros
 
-# Place globally, driven by timing
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Place globally, driven by timing and by routability
+# Without the routability pass the segment stage's slot registers packed into one block (x 120 to 180 um, y 60 to
+# 100 um) where every repair that added cells stalled the detailed router (route-6, route-5c, route-5d). The pass
+# inflates the cells of congested regions, so that block gets room before the repair stages need it.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # Stitch the scan chains by location
 source $::env(FLOW_DIR)/scan.tcl

@@ -24,10 +24,14 @@ global_connect
 check_supply_pins
 
 # Route in detail on M2 to M7
+# This route serves the repair stage's extraction only: that stage lays every signal wire again. Its first eight
+# rounds took 35 minutes of route-5's 1 h 44 min and left 683 violations, which change the extracted wires little, so
+# the route stops after FIRST_ROUTE_ROUNDS rounds. The repair stage's own route runs until it is clean.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
     -output_drc $reports/5_3_route_drc.rpt \
     -drc_report_iter_step 5 \
+    -droute_end_iter $::env(FIRST_ROUTE_ROUNDS) \
     -verbose 1
 
 # Check antennas and opens

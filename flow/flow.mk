@@ -41,9 +41,13 @@ GRT_REPAIR ?= 1
 # 1 balances the clocks again with global-route parasitics
 GRT_CLOCK_PASS ?= 1
 
+# Detailed route rounds of the first route, which only feeds the repair stage's extraction
+FIRST_ROUTE_ROUNDS ?= 8
+
 export THREADS DESIGN_TOP FLOW_DIR BUILD_DIR SDC_FILE RTL_FILES SYNTH_VT SYNTH_CLOCK_PS
 export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CONTROL_BAND CONTEXT_BAND SOUTH_BAND
 export PIN_SPAN_START PIN_SPAN_END PLACE_DENSITY GATE_CLOCK_LEAD CLOCK_GATE_SPLIT CLOCK_GATE_CELL CTS_GATE_TREES GRT_REPAIR GRT_CLOCK_PASS
+export FIRST_ROUTE_ROUNDS
 
 PYTHON_EXE ?= python3
 
@@ -92,7 +96,7 @@ $(BUILD_DIR)/5_2_grt.stamp: $(BUILD_DIR)/5_1_cts.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/5_1_cts.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/5_2_grt.tcl $(FLOW_DIR)/clock_skew.tcl scripts/clock_balance.tcl $(SDC_FILE),$(GRT_REPAIR) $(GRT_CLOCK_PASS))
 
 $(BUILD_DIR)/5_3_route.stamp: $(BUILD_DIR)/5_2_grt.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/5_2_grt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/5_3_route.tcl,)
+	$(call content_stamp,$(BUILD_DIR)/5_2_grt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/5_3_route.tcl,$(FIRST_ROUTE_ROUNDS))
 
 $(BUILD_DIR)/5_4_eco.stamp: $(BUILD_DIR)/5_3_route.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/5_3_route.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/5_4_eco.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_skew.tcl scripts/clock_balance.tcl $(SDC_FILE),)

@@ -439,6 +439,7 @@ module urc_lane
   logic [3:0] fetch_bank;
   logic [1:0] fetch_row;
   logic [15:0] next_bank_mask;
+  logic [15:0] readout_claim;
   logic [15:0][63:0] bank_read_data;
   logic [63:0] busy_contexts;
   logic head_valid;
@@ -474,6 +475,7 @@ module urc_lane
     .fetch_bank(fetch_bank),
     .fetch_row(fetch_row),
     .next_bank_mask(next_bank_mask),
+    .readout_claim(readout_claim),
     .bank_read_data(bank_read_data),
     .busy_contexts(busy_contexts),
     .head_valid(head_valid),
@@ -532,6 +534,7 @@ module urc_lane
     .head_ctx(head_ctx),
     .head_next_beat(head_next_beat),
     .next_bank_mask(next_bank_mask),
+    .readout_claim(readout_claim),
     .request_valid(request_valid),
     .request_ctx(request_ctx),
     .request_beat(request_beat),

@@ -16,6 +16,7 @@ module urc_readout
   output logic [5:0] head_ctx,
   output logic [4:0] head_next_beat,
   input  logic [15:0] next_bank_mask,
+  output logic [15:0] readout_claim,
   output logic request_valid,
   output logic [5:0] request_ctx,
   output logic [3:0] request_beat,
@@ -163,6 +164,17 @@ module urc_readout
   assign head_release = release_free || (release_checked && !head_blocked);
   assign head_open = !head_valid || head_release;
   assign head_load = load_idle || (!queue_empty && head_release);
+
+  // Claim the head's banks from the write stage for the next cycle after a cycle blocked by it, so that a
+  // beat waits at most one cycle for the writes. Without the claim, split beats that write for many cycles
+  // in a row hold the read-out back and bunch the egress end marks.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      readout_claim <= '0;
+    end else begin
+      readout_claim <= (issue_checked && head_blocked) ? group_select : 16'd0;
+    end
+  end
 
   // Load the next URI into the head
   // The head is a plain register with an enable, since head_load follows the late bank mask and a gate's early

@@ -28,6 +28,7 @@ module urc_rotate
   output logic [3:0] fetch_bank,
   output logic [1:0] fetch_row,
   output logic [15:0] next_bank_mask,
+  input  logic [15:0] readout_claim,
   input  logic [15:0][63:0] bank_read_data,
 
   input  logic [63:0] busy_contexts,
@@ -136,22 +137,54 @@ module urc_rotate
     end
   end
 
+  // Serve the tail word from the last two writes: the request register holds the last until the next
+  // write, and a copy of it the one before. A rewind in a beat that ends a written segment and then a
+  // '..' goes back into a word that the write before the last one wrote, so these words need no fetch.
+  // Either write is the newest of its words, so it gives what a fetch would read from the bank.
+  logic [1:0] recent_valid;
+  logic [1:0][5:0] recent_first;
+  logic [1:0][5:0] recent_last;
+  logic [63:0] previous_first_data;
+  logic [3:0][63:0] previous_slice_data;
+  logic [1:0] recent_hit;
+  logic [63:0] merge_data;
+  logic previous_gclk;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      // A write covers at most five words, so the span from its first word never wraps past 63
+      recent_hit[r] = recent_valid[r] && (6'(first_word - recent_first[r]) <= 6'(recent_last[r] - recent_first[r]));
+    end
+  end
+
+  always_comb begin
+    if (tail_valid && tail_word == first_word) begin
+      merge_data = tail_data;
+    end else if (recent_hit[0]) begin
+      merge_data = (first_word == recent_first[0]) ? write_first_data : write_slice_data[first_word[1:0]];
+    end else begin
+      merge_data = (first_word == recent_first[1]) ? previous_first_data : previous_slice_data[first_word[1:0]];
+    end
+  end
+
   always_comb begin
     for (int l = 0; l < 8; l++) begin
-      first_data[8*l +: 8] = (3'(l) < lane) ? tail_data[8*l +: 8] : first_bytes[8*l +: 8];
+      first_data[8*l +: 8] = (3'(l) < lane) ? merge_data[8*l +: 8] : first_bytes[8*l +: 8];
     end
   end
 
   // Decide between write, fetch and wait
   assign need_merge = has_bytes && (lane != 3'd0);
-  assign tail_hit = tail_valid && (tail_word == first_word);
+  assign tail_hit = (tail_valid && (tail_word == first_word)) || (|recent_hit);
   assign source_ready = !need_merge || tail_hit;
-  assign issue_fetch = s_valid && !reset && need_merge && !tail_hit && !fetch_return && !fetch_valid;
+  assign issue_fetch = s_valid && !reset && need_merge && !tail_hit && !fetch_return && !fetch_valid
+                       && !readout_claim[first_word[3:0]];
 
   // Hold writes and end marks of a context in read-out
   assign context_busy = busy_contexts[s_ctx] || (done_valid && (done_ctx == s_ctx));
   assign read_ahead = head_valid && (head_ctx == s_ctx) && ({1'b0, last_beat} < head_next_beat);
-  assign write_blocked = has_bytes && context_busy && !read_ahead;
+  // Leave the banks that the read-out claims after a cycle blocked by the writes
+  assign write_blocked = has_bytes && ((context_busy && !read_ahead) || (|(mask & readout_claim)));
   assign done_blocked = s_eop && context_busy;
 
   assign advance = s_valid && !reset && source_ready && !write_blocked && !done_blocked;
@@ -259,6 +292,33 @@ module urc_rotate
 
   always_ff @(posedge fetch_gclk) begin
     fetched_data <= fetched_word;
+  end
+
+  // Record the words of the last two writes of the active flow
+  always_ff @(posedge clk) begin
+    if (reset || load_enable) begin
+      recent_valid <= '0;
+      recent_first <= '0;
+      recent_last <= '0;
+    end else if (write_go) begin
+      recent_valid <= {recent_valid[0] && !s_sop, 1'b1};
+      recent_first <= {recent_first[0], first_word};
+      recent_last <= {recent_last[0], last_word};
+    end else if (advance && s_sop) begin
+      recent_valid <= '0;
+    end
+  end
+
+  urc_clock_gate u_previous_gate (
+    .clk(clk),
+    .enable(write_go | reset),
+    .test_enable(test_mode),
+    .gclk(previous_gclk)
+  );
+
+  always_ff @(posedge previous_gclk) begin
+    previous_first_data <= write_first_data;
+    previous_slice_data <= write_slice_data;
   end
 
   // Read the last written word back from the request register, which holds it until the next
