@@ -137,7 +137,7 @@ These changes were checked against the requirements and the plan by reading the 
 decoder, the skids, the ingress, the context, rotate and read-out units and the first 900 lines
 of the segment stage, and by short bench runs. The resolver, the pack stage and the rest of the
 segment stage were not read for this check. T1 is a miss of the throughput bound, found in this
-check and still open in the frozen RTL.
+check and fixed in the RTL that was frozen again after it.
 
 .. list-table::
    :header-rows: 1
@@ -154,11 +154,15 @@ check and still open in the frozen RTL.
        write stage then fetches the tail word that it wrote a sub-beat earlier. It issues that
        fetch itself, in 3 cycles, where the plan issues it from the resolver.
      - serious
-     - Open. The frozen RTL is unchanged. Serving a rewind into the last written words from the
-       bank request register brought a scratch copy to 20 cycles, still over the bound, so the
-       tail fetch must also move to the resolver as the plan gives it.
-     - ``test=dotload`` in ``scripts/dot_throughput.sh``, which fails (35 cycles). The
-       workload has no dot segments, so ``bench_uri_cycles`` does not see this case.
+     - Fixed in the RTL after the first freeze, which is frozen again with the fix. The write
+       stage keeps a copy of the write before the last one and takes a rewind's tail word from
+       either of the last two writes, so these beats need no fetch. That alone gave 23 cycles
+       between end marks at worst (15.6 on average), because the read-out waited behind runs of
+       split writes; a read-out beat that the writes blocked for a cycle now claims its banks for
+       the next, which gives 18.
+     - ``test=dotload`` in ``scripts/dot_throughput.sh``, a project check: 18 cycles, longest on
+       the same context (15 on new contexts). The workload has no dot segments, so
+       ``bench_uri_cycles`` does not see this case.
    * - T2
      - A ``..`` at every beat position, near offset 511 and near depth 24, is split from the
        bytes before it.

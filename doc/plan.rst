@@ -175,14 +175,25 @@ Beat ``j`` of a URI is read from banks ``4(j mod 4)`` to ``4(j mod 4) + 3`` at a
 
 The macros have no write mask, so every write is a whole word whose bytes below the write
 pointer are right. The word that holds the write pointer (the tail word) is kept in a register
-and merged into the first word of each write. After a rewind into another word, or after a flow
-is loaded, the tail word is fetched from its bank first. The fetch goes through the same bank
-request register as the writes, so it always follows a write of the same word.
+and merged into the first word of each write. After a rewind into another word, the tail word
+is taken from the last two writes when one of them wrote it: the bank request register holds the
+last write until the next, and a copy of it holds the write before. Each of the two is the newest
+write of its words, so it gives what the bank would return. A beat that ends a written segment
+and then a ``..`` rewinds into the word that the write before the last one began, so such beats
+need no fetch. After a rewind into any other word, or after a flow is loaded, the tail word is
+fetched from its bank first. The fetch goes through the same bank request register as the
+writes, so it always follows a write of the same word. *ORYX-URC lane architecture*, section
+Memories, has the resolver issue this fetch as soon as it produces the rewind target. This build
+keeps the fetch in the write stage and makes the common case free with the copy of the write
+before the last instead.
 
 Each bank makes one access a cycle. A write comes before a tail fetch, which comes before a
 read-out request. The read-out arbitrates before its request register, against the banks that
 the write stage has claimed for the next cycle, so a request that has been issued is never
-delayed.
+delayed. A read-out beat that the writes have blocked for a cycle claims its four banks for the
+next cycle, and the write stage holds a write or fetch that needs one of them. So a beat waits
+at most one cycle for the writes; without the claim, split beats that write for many cycles in
+a row bunched the egress end marks up to 23 cycles apart.
 
 Flow state
 ----------
@@ -237,7 +248,10 @@ Back-to-back 256-byte URIs take 8 beats each at the ingress and 8 at the egress,
 load. Their read-out overlaps the next URI, on the same context or another, so the spacing of
 the end marks at the egress is set by the ingress rate plus the cycles lost to bank conflicts
 between the writes and the read-out. The required bound is 18 cycles a URI. The testbench's
-workload measures it (``FIGURE uri_cycles``).
+workload measures it (``FIGURE uri_cycles``), and ``test=dotload`` measures it on URIs whose
+beats each end a written segment and then a ``..`` (``FIGURE dot_uri_cycles``). Those beats split
+in two, so such a URI takes 14 sub-beats at the segment stage; the rewinds find their tail words
+in the last two writes, and the read-out's claim keeps the end marks at most 18 cycles apart.
 
 Floorplan
 ---------

@@ -1,8 +1,11 @@
 function: bench, coverage and mutants
 =====================================
 
-``signoff run signoff/urc_lane.toml --only lock,design,bench,coverage,mutants -j 3`` at
-``EVENTS_PER_CYCLE`` = 2, run on the working tree.
+``signoff run signoff/urc_lane.toml --only lock,design,bench,coverage,mutants`` at
+``EVENTS_PER_CYCLE`` = 2. The table gives the run on the RTL of 7d87fcb (the rewind and read-out
+claim fix of design review row T1), at ``-j 6`` on a copy of the tree, where the lock check had
+no lock beside it and read N/A. Each figure equals the run on the RTL of e6b2887; the draw caught
+29 of 30 and 20 of 20 again, with the same mutant at line 422 counted equivalent.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +149,17 @@ high (proved), so the tab values that carry the mutated term equal those of the 
 loaded during reset feed only registers whose valid bits are low, and each is loaded again before
 its valid bit rises. That last step was checked by reading the RTL, not by a proof, and whether a
 lane output can differ while its valid bit is low was not checked.
+
+Checks of the T1 fix
+--------------------
+
+Two wrong forms of the fix were run on copies of the tree, to see that the checks catch them:
+
+- The write before the last one served from the last one's first word (``previous_first_data``
+  replaced by ``write_first_data`` in the tail-word select): ``--only bench`` fails in the
+  ``random``, ``backpressure`` and ``resets`` runs, on wrong egress data.
+- No read-out claim: ``scripts/dot_throughput.sh`` fails with ``dot_uri_cycles`` 23 (end marks
+  15.6 cycles apart on average, 23 at worst).
+
+On 7d87fcb, ``scripts/dot_throughput.sh`` passes at 18 cycles (longest interval on the same
+context; 15 on new contexts).
