@@ -20,11 +20,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Fail on an illegal macro
 check_macros
 
-# Place globally, driven by timing and by routability
-# Without the routability pass the segment stage's slot registers packed into one block (x 120 to 180 um, y 60 to
-# 100 um) where every repair that added cells stalled the detailed router (route-6, route-5c, route-5d). The pass
-# inflates the cells of congested regions, so that block gets room before the repair stages need it.
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Place globally, driven by timing, with the segment stage's cells padded wider than the rest
+# Its slot registers packed into one block (x 120 to 180 um, y 60 to 100 um) where every repair that added cells
+# stalled the detailed router (route-6, route-5c, route-5d). Two sites of padding on each side, against one for the
+# other cells, keep that block at a lower density. Setup at placement read -104.9 ps with the padding and -300.6 ps
+# without (place-8, place-7), on the same long clock-gate enable of the segment stage. The routability pass of global
+# placement read -341.6 ps on that path (place-6) and stays off.
+set_placement_padding -global -left 1 -right 1
+set_placement_padding -instances [get_cells u_segment.*] -left 2 -right 2
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # Stitch the scan chains by location
 source $::env(FLOW_DIR)/scan.tcl

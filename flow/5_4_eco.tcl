@@ -30,7 +30,6 @@ set_global_routing_layer_adjustment M4-M7 0.05
 remove_fillers
 global_route -start_incremental
 set snapshot [netlist_snapshot]
-set clock_pins [clock_net_pins]
 
 # Bring late port registers back within the port window
 advance_late_port_registers clk 35.0
@@ -62,14 +61,13 @@ global_route -end_incremental -verbose
 
 # Repair the slews of the new nets on their global routes
 repair_new_net_slews $::env(BUILD_DIR)/5_3_route.spef 15
-# Route again every signal net and the clock nets that the edits touched
-# Should the router still find pins without access points after four tries, every wire is laid again, as in route-5.
-unroute_signal_nets $clock_pins $snapshot
-if {[catch {eco_detailed_route $reports 4} error]} {
-    puts "ECO routing with the clock wires kept failed: $error"
-    unroute_all_nets
-    eco_detailed_route $reports 2
-}
+
+# Route every signal net again, the clock nets too
+# The first route stops before it is clean, so none of its wires is kept. Keeping the clock nets' wires (eab2299) was
+# never finished in a run: route-6, which kept them, stalled in the densest block. route-5 laid every wire again and
+# routed clean.
+unroute_all_nets
+eco_detailed_route $reports 4
 
 # Fill the free sites again and check
 set fill_cells {}
