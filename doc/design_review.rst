@@ -150,7 +150,7 @@ check and fixed in the RTL that was frozen again after it.
      - Covered by
    * - T1
      - Back-to-back 256-byte URIs whose beats each end a written segment and then a ``..``
-       segment take 35 cycles each, against the bound of 18. The split costs a cycle, and the
+       segment took 35 cycles each on the RTL of e6b2887, against the bound of 18. The split costs a cycle, and the
        write stage then fetches the tail word that it wrote a sub-beat earlier. It issues that
        fetch itself, in 3 cycles, where the plan issues it from the resolver.
      - serious

@@ -348,3 +348,33 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - 0
      - 13,266
      - :doc:`route-5e`
+   * - place-6
+     - 7d87fcb RTL, scripts of 7d87fcb, THREADS=14
+     - placement, routability-driven and timing-driven; stopped at the clock tree
+     - -341.6
+     - -172,729.9
+     - -14.1
+     -
+     -
+     -
+     - :doc:`route-7`
+   * - place-7
+     - 7d87fcb RTL, timing-driven placement only, THREADS=14
+     - placement; stopped at the clock tree
+     - -300.6
+     - -90,192.5
+     - -15.9
+     -
+     -
+     -
+     - :doc:`route-7`
+   * - place-8, route-7
+     - 7d87fcb RTL, scripts of 4068ace, THREADS=14
+     - segment stage padded at placement; second detailed route stopped in round 9 with 8,219 violations
+     - -104.9 (placement); -284.1 (after the first route)
+     - -45,322.5 (placement); -133,230.3 (after the first route)
+     - -11.6 (after the first route)
+     - 0
+     - 8,219 (stopped)
+     -
+     - :doc:`route-7`

@@ -11,32 +11,39 @@ standard cells.
 
 ![Routed lane of the frozen RTL after repair on extracted wires, run route-5 (e6b2887, scripts 412ef89)](runs/layout.png)
 
-**Status: not signed off.** The RTL is frozen at e6b2887 and the outline with it. The flow runs
-from synthesis to GDS at full size, with full scan, clock gates split into clones of eight
-registers on ICGx4, SRAMs clocked from the register tree, and repair stages on the extracted
-wires of the routed lane: they swap failing logic to SLVT, move late port registers up the clock
-tree or onto a nearby clock net, repair slew, setup and hold, route the lane again and swap Vt
-once more for setup, slew and hold. route-5 rebuilt the lane from an empty build folder and
-routes clean. The latest full `signoff run` (route-5e: route-5's metal with the Vt stage of
-b066b48) ends in `SIGNOFF OPEN`: 25 checks pass, none fails, and slack (setup -4.6 ps at one
-endpoint, hold -6.7 ps at FF at three), clocks and electrical stay open (see `runs/route-5e.rst`).
+**Status: not signed off.** The RTL was frozen at e6b2887, then changed once after the freeze to
+fix a throughput miss (design review row T1), and is frozen again at 7d87fcb; the outline stays the
+one computed at the first freeze. The flow runs from synthesis to GDS at full size, with full
+scan, clock gates split into clones of eight registers on ICGx4, SRAMs clocked from the register
+tree, and repair stages on the extracted wires of the routed lane: they swap failing logic to
+SLVT, move late port registers up the clock tree or onto a nearby clock net, repair slew, setup
+and hold, route the lane again and swap Vt once more for setup, slew and hold.
+
+The latest full `signoff run` is route-5e, on the RTL of e6b2887, not on the current RTL. It ends
+in `SIGNOFF OPEN`: 25 checks pass, none fails, and slack (setup -4.6 ps at one endpoint, hold
+-6.7 ps at FF at three), clocks and electrical stay open (see `runs/route-5e.rst`).
 `runs/signoff.csv` holds its figures, and the open items stand in `signoff/pending`.
 
-Three later attempts to close those items on routed metal did not route (`runs/route-6.rst`,
-`runs/route-5c.rst`): every edit that they put into the densest block of the core (x 120 to
-180 um, y 60 to 100 um) left the router stalled there. The repair stage of the committed flow
-differs from route-5's in two ways that no finished run has tested yet. It keeps the wires of
-untouched clock nets, and it moves late port groups onto nearby clock nets within their setup
-slack.
+The current RTL has no finished physical run. route-7 placed and routed it with the scripts of
+4068ace, but its second detailed route was stopped in round 9 with 8,219 violations, nearly all
+in the block where route-6, route-5c and route-5d had stalled (x 140 to 200 um, y 60 to 100 um;
+`runs/route-7.rst`). Padding the segment stage's cells at placement, which route-7 tried, did not
+give that block room for wires. The flow as committed differs from route-5's in that padding and
+in a first route that stops after eight rounds; no finished run has tested either.
 
-The throughput bound is missed for URIs with dot segments: 35 cycles a URI against 18 when most
-beats end a written segment and then `..` (`scripts/dot_throughput.sh`, design review row T1).
-The sign-off bench's workload has no dot segments and reads 15.
+## Throughput fix after the first freeze
+
+Back-to-back 256-byte URIs whose beats each end a written segment and then `..` took 35 cycles
+each on the RTL of e6b2887, against the bound of 18. On 7d87fcb the write stage takes a rewind's
+tail word from the last two writes, and a read-out beat that the writes blocked for a cycle claims
+its banks for the next. `scripts/dot_throughput.sh` passes at 18 cycles, and the sign-off bench,
+coverage and mutants pass with the same figures as before (`runs/function.rst`).
 
 ## RTL freeze and outline
 
-The RTL was frozen at commit e6b2887. Its synthesis gives 60,358 cells and 13,851 flops, and the
-outline computed from it (cells and macros at 47% of the core, about 4:1) is fixed in
+The RTL was frozen at commit e6b2887 and again, after the T1 fix, at 7d87fcb. The synthesis of
+e6b2887 gave 60,358 cells and 13,851 flops, that of 7d87fcb 62,087 cells and 14,161 flops. The
+outline computed from the first (cells and macros at 47% of the core, about 4:1) is fixed in
 `flow/flow.mk` for every later run:
 
 | | Width (um) | Height (um) | Area (um2) |
@@ -51,9 +58,9 @@ outline computed from it (cells and macros at 47% of the core, about 4:1) is fix
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | -210.0 ps, TNS -108.5 ns after extraction (route-2); -4.6 ps at 1 endpoint after repair on extracted wires and the Vt stage (`signoff run`) | route-2, e6b2887, scripts ecccdaf; route-5e, e6b2887, route-5's metal, Vt stage of b066b48 |
 | Control clock | 500 MHz, derived 2:1 | met; trees +1.5 ps (SS) and -7.2 ps (FF) apart at the crossing registers after extraction, within the 10 ps target (`scripts/clock_balance_check.tcl`) | route-5, e6b2887, scripts 412ef89 |
 | Hold | 8 ps at FF | +17.2 ps at SS and +3.5 ps at TT; -6.7 ps at FF in func and shift (3 endpoints, TNS -12.0 ps) (`signoff run`). The flow's final report now reads the RVT views and equals sign-off (6bc5ab6); it had read +2.9 ps on route-5b where sign-off read -9.6 ps | route-5e, e6b2887, route-5's metal, Vt stage of b066b48 |
-| Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles on the workload, which has no dot segments (`bench_uri_cycles`); **missed** with dot segments: 35 cycles when most beats end a written segment and then `..` (`scripts/dot_throughput.sh`, fails; design review T1) | signoff bench, e6b2887; dotload, 00099ab on the RTL of e6b2887 |
+| Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles on the workload, which has no dot segments (`bench_uri_cycles`); 18 cycles when most beats end a written segment and then `..` (`scripts/dot_throughput.sh`, design review T1; 35 on the RTL of e6b2887) | signoff bench, 7d87fcb; dotload, 7d87fcb |
 | Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles on all 16 banks, 476 reads, on the RTL and the final netlist (`scripts/readout_latency.sh`) | route-5, e6b2887, scripts 412ef89 |
-| Cells | about 50,000, `EVENTS_PER_CYCLE` set within 2 to 6 to come nearest | 60,358 at 2 after synthesis; 89,654 with scan, split gates, clock tree, hold cells and repair | place-7, route-5, e6b2887 |
+| Cells | about 50,000, `EVENTS_PER_CYCLE` set within 2 to 6 to come nearest | 62,087 at 2 after synthesis of 7d87fcb (60,358 on e6b2887); 89,654 with scan, split gates, clock tree, hold cells and repair on e6b2887 | route-7, 7d87fcb; place-7, route-5, e6b2887 |
 | Outline | about 4:1, 47%, fixed at RTL freeze | see above | place-7, e6b2887 |
 | Vt mix | SLVT at most 35% of cells | 6.4% (5,746 SLVT cells of 89,654; `scripts/vt_mix.py`) | route-5e, e6b2887, Vt stage of b066b48 |
 | Signal layers | M1 to M7, M8 and M9 power | global route on M2 to M7 (clocks on M4 to M7) without overflow; both detailed routes end with no violation (16 and 33 rounds); `signoff` drc and lvs pass | route-5, e6b2887, scripts 412ef89 |
@@ -64,6 +71,10 @@ outline computed from it (cells and macros at 47% of the core, about 4:1) is fix
 The cell count is above the planned 50,000 at every setting of `EVENTS_PER_CYCLE`. The segment
 stage took about 20,000 cells to meet 1.0 GHz (see `runs/place-2.rst`), two skid buffers cut the
 pipeline's ready chain, and nothing was cut to reach the plan's figure.
+
+The physical figures in this table are those of the RTL of e6b2887 wherever the row names that
+commit. On the RTL of 7d87fcb, route-7 read -284.1 ps of setup at SS and -11.6 ps of hold at FF
+after its first route, before the repair stage, and did not finish.
 
 Figures that involve the SRAM macros rest on their typical-only timing views and are estimates.
 
@@ -88,8 +99,10 @@ the placed database, and the floorplan check.
 in full and then the project's own checks (`scripts/project_checks.sh`): the scan shift and the
 four-state reset simulations on the final netlist, the floorplan and routing-layer check, the Vt
 mix, the clock balance, the read-out latency on every bank and the throughput with dot segments.
-It takes hours and runs outside CI. The last of these checks fails on the frozen RTL (35 cycles
-against 18), so `make checks` and `make signoff` fail until it is fixed.
+It takes hours and runs outside CI. The throughput check passed on 7d87fcb (18 cycles); the checks
+on the final netlist have not run on that RTL, since route-7 did not finish. Give `THREADS=14` to
+repeat the recorded runs exactly: route-7 ran at 14 threads, and its placement came out the same
+at 4 and at 14.
 `make handoff` writes the GDS, LEF abstract, Liberty views, netlist, SPEF and SDC into
 `build/urc_lane/handoff/`, one OpenROAD session a corner. Its script, run by hand on route-5b's
 final database, read setup -24.7 ps in the slow view and hold -9.6 ps in the fast view, as
