@@ -156,12 +156,31 @@ on the lower layers. It is the same block as in route-6, route-5c and route-5d: 
 y 60 to 100 um. The global route sees no overflow there, so the router's trouble is pin access
 and local wiring inside the block, below the global route's resolution.
 
+What the block holds
+--------------------
+
+A count on place-8's database (``4_place.odb``) of the cells whose origin lies in x 140 to
+200 um, y 60 to 100 um, fill and taps left out:
+
+::
+
+    block cells 9293 pins 55963 area 1171.0 um2 (block 2400 um2)
+    pins per um2: 23.3 in the block, 8.7 over the whole core
+    logic 7210, placement buffers 1176, u_rotate 173, u_segment 126, u_decode 112, u_pack 72,
+    u_write_skid 72, u_banks 70, u_decode_skid 49
+
+The cells fill 49% of the block, but its pin density is 2.7 times the core's. The named
+registers there are mostly the write stage's, the pack stage's and the write skid's, and only
+126 are the segment stage's. The 7,210 unnamed logic cells were not traced to their stage. The
+byte rotation of the write stage and the pack stage's byte compaction are wide crossbars that
+would fit this picture, but that was not checked.
+
 Diagnosis
 ---------
 
-- Padding the segment stage's cells did not give the block room for wires. Its cells spread, but
-  the block's wiring stays where it was, and the first route left eight times route-5's
-  violations at the same round. Whether the padding or the new netlist made it worse was not
+- Padding the segment stage's cells did not give the block room for wires. Few of the block's
+  named registers are the segment stage's, so the padding missed most of its cells, and the
+  first route left eight times route-5's violations at the same round. Whether the padding or the new netlist made it worse was not
   separated: no run placed the new netlist without padding and routed it.
 - The list clock-gate enable is the worst path at placement in every run. It spans the whole
   strip and has little slack to start with (790 ps of logic before its wire).
@@ -169,8 +188,8 @@ Diagnosis
 Next
 ----
 
-1. Find what lies in x 140 to 200 um, y 60 to 100 um (which cells, which nets and pins), and
-   lower the pin density there: a placement blockage at partial density over the block, or
-   keeping the repair's new cells out of it.
+1. Trace the block's unnamed logic to its stage (the write stage's rotation and the pack
+   stage's compaction first), then lower the pin density there. That stage's cells could be
+   padded, or the block could get a placement blockage at partial density.
 2. Route place-7's placement of this netlist, without padding, to separate the two causes.
 3. Rebuild and sign off the RTL of 7d87fcb.
