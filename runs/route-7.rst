@@ -171,9 +171,18 @@ A count on place-8's database (``4_place.odb``) of the cells whose origin lies i
 
 The cells fill 49% of the block, but its pin density is 2.7 times the core's. The named
 registers there are mostly the write stage's, the pack stage's and the write skid's, and only
-126 are the segment stage's. The 7,210 unnamed logic cells were not traced to their stage. The
-byte rotation of the write stage and the pack stage's byte compaction are wide crossbars that
-would fit this picture, but that was not checked.
+126 are the segment stage's. A second count followed each unnamed logic cell of the block forward,
+up to eight levels, to the first register that carries a stage's name:
+
+::
+
+    u_banks 1776, u_write_skid 1551, u_decode_skid 1411, u_rotate 1386, u_segment 1103,
+    u_pack 499, u_decode 377, none found 288, u_context 38, u_readout 5, u_ingress 2, u_resolve 1
+
+About 5,200 of the 8,417 logic cells feed the write side: the pack stage's compaction into the
+write skid, and the write stage's rotation and merge into the bank request registers (named
+``u_banks``). The T1 fix adds to that merge (a select from the copy of the write before the last),
+so it may be part of why this route is worse than route-5's; no run has checked that.
 
 Diagnosis
 ---------
@@ -188,8 +197,8 @@ Diagnosis
 Next
 ----
 
-1. Trace the block's unnamed logic to its stage (the write stage's rotation and the pack
-   stage's compaction first), then lower the pin density there. That stage's cells could be
-   padded, or the block could get a placement blockage at partial density.
+1. Lower the pin density of the write side in this block: pad the cells that feed the write
+   skid and the bank request registers instead of the segment stage's, or give the block a
+   placement blockage at partial density.
 2. Route place-7's placement of this netlist, without padding, to separate the two causes.
 3. Rebuild and sign off the RTL of 7d87fcb.

@@ -29,7 +29,8 @@ The current RTL has no finished physical run. route-7 placed and routed it with 
 in the block where route-6, route-5c and route-5d had stalled (x 140 to 200 um, y 60 to 100 um;
 `runs/route-7.rst`). Padding the segment stage's cells at placement, which route-7 tried, did not
 give that block room for wires. The block's pin density is 2.7 times the core's, and few of its
-named registers belong to the segment stage; most are the write stage's and the pack stage's. The flow as committed differs from route-5's in that padding and
+named registers belong to the segment stage. About 5,200 of its 8,417 logic cells feed the write
+side (the pack stage's compaction and the write stage's rotation and merge). The flow as committed differs from route-5's in that padding and
 in a first route that stops after eight rounds; no finished run has tested either.
 
 ## Throughput fix after the first freeze
