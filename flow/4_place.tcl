@@ -20,15 +20,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Fail on an illegal macro
 check_macros
 
-# Place globally, driven by timing, with the segment stage's cells padded wider than the rest
-# Its slot registers packed into one block (x 120 to 180 um, y 60 to 100 um) where every repair that added cells
-# stalled the detailed router (route-6, route-5c, route-5d). Two sites of padding on each side, against one for the
-# other cells, keep that block at a lower density. Setup at placement read -104.9 ps with the padding and -300.6 ps
-# without (place-8, place-7), on the same long clock-gate enable of the segment stage. The routability pass of global
-# placement read -341.6 ps on that path (place-6) and stays off.
-set_placement_padding -global -left 1 -right 1
-set_placement_padding -instances [get_cells u_segment.*] -left 2 -right 2
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Place globally, driven by timing, with every cell padded one site on each side
+# The placer takes its padding only from its own -pad options: with set_placement_padding alone it saw 9,851 um2
+# of movable cells against 11,661 with -pad_left 1 -pad_right 1 (place-8 against place-7), packed the write side
+# to 23 pins per um2 in x 140 to 200 um, and the detailed router stalled there (route-7). The routability pass of
+# global placement read -341.6 ps (place-6) and stays off.
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # Stitch the scan chains by location
 source $::env(FLOW_DIR)/scan.tcl
@@ -38,6 +35,9 @@ scan_stitch_chains $::env(BUILD_DIR)/scan_chains.txt
 # The gate clones drive their registers without a tree, so that a gate's clock leads them only by its own delay.
 source $::env(FLOW_DIR)/clock_gate_split.tcl
 split_clock_gates $::env(CLOCK_GATE_SPLIT) $::env(CLOCK_GATE_CELL)
+
+# Give each split gate's enable a buffer tree, ahead of the repair that would chain it along the lane
+build_enable_trees 8 4 60 BUFx12f_ASAP7_75t_L
 
 # Give every constant load its own tie cell
 # Synthesis ties all constants to one cell per polarity, whose net no buffer repair touches.

@@ -96,3 +96,81 @@ proc split_clock_gates {max_size master_name} {
     puts "Split $split clock gates into $created more clones of $master_name, at most $max_size registers each"
     return $created
 }
+
+# Give the enable of every split clock gate a buffer tree
+#
+# After the split, one enable net reaches every clone of a gate, and the clones of the segment stage's list
+# gate lie along x 38 to 410 um. Placement's slew and long-wire repair then buffered that net as one chain
+# along the lane, each stage also driving the clones beside it: 13 buffers and about 390 ps from the last
+# logic gate to the farthest clone (place-7). A tree cuts the clones into groups of at most leaf_size by
+# location, puts a buffer at each group's centre, and groups those buffers again by branch_size until the
+# enable's own driver has at most branch_size loads. The wires between levels carry no side loads, so the
+# repair that follows buffers each of them as a plain repeater chain. Only ENA pins move; any other load of
+# the enable stays on its net. Returns the number of buffers added.
+proc build_enable_trees {leaf_size branch_size min_span_um buffer_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_name]
+    set dbu [$block getDbUnitsPerMicron]
+    set enables [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm ENA]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        dict lappend enables [$net getName] [list $iterm $x $y]
+    }
+    set added 0
+    set trees 0
+    dict for {net_name items} $enables {
+        if {[llength $items] <= $leaf_size} continue
+        set xs {}
+        foreach item $items {
+            lappend xs [lindex $item 1]
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+        if {$span < $min_span_um} continue
+        incr trees
+        set net [$block findNet $net_name]
+        set level 0
+        set size $leaf_size
+        while {[llength $items] > $branch_size} {
+            incr level
+            set next {}
+            set number 0
+            foreach group [clock_gate_split::bisect $items $size] {
+                incr number
+                set name "${net_name}_entree${level}_$number"
+                set buffer [odb::dbInst_create $block $master $name]
+                set out [odb::dbNet_create $block $name]
+                foreach item $group {
+                    set iterm [lindex $item 0]
+                    $iterm disconnect
+                    $iterm connect $out
+                }
+                foreach mterm [$master getMTerms] {
+                    switch [$mterm getIoType] {
+                        INPUT {set in_iterm [$buffer findITerm [$mterm getName]]}
+                        OUTPUT {[$buffer findITerm [$mterm getName]] connect $out}
+                    }
+                }
+                $in_iterm connect $net
+                lassign [clock_gate_split::centre $group] x y
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                lappend next [list $in_iterm $x $y]
+                incr added
+            }
+            set items $next
+            set size $branch_size
+        }
+        puts "Enable tree on $net_name: $level levels, [format %.1f $span] um of clones"
+    }
+    puts "Built $trees enable trees with $added buffers of $buffer_name"
+    return $added
+}
