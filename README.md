@@ -24,14 +24,14 @@ in `SIGNOFF OPEN`: 25 checks pass, none fails, and slack (setup -4.6 ps at one e
 -6.7 ps at FF at three), clocks and electrical stay open (see `runs/route-5e.rst`).
 `runs/signoff.csv` holds its figures, and the open items stand in `signoff/pending`.
 
-The current RTL has no finished physical run. route-7 placed and routed it with the scripts of
-4068ace, but its second detailed route was stopped in round 9 with 8,219 violations, nearly all
-in the block where route-6, route-5c and route-5d had stalled (x 140 to 200 um, y 60 to 100 um;
-`runs/route-7.rst`). Padding the segment stage's cells at placement, which route-7 tried, did not
-give that block room for wires. The block's pin density is 2.7 times the core's, and few of its
-named registers belong to the segment stage. About 5,200 of its 8,417 logic cells feed the write
-side (the pack stage's compaction and the write stage's rotation and merge). The flow as committed differs from route-5's in that padding and
-in a first route that stops after eight rounds; no finished run has tested either.
+The current RTL has no finished physical run yet. route-7 stalled in its second detailed route
+(`runs/route-7.rst`). Its placement turned out to have no padding in the global placer, which
+reads only its own `-pad` options, so the write side packed to 18.7 pins per um2 in 10 um windows.
+The flow of 7222b71 pads every cell in the global placer again (15.3 pins per um2 at most, as in
+route-5) and gives the enables of split clock gates buffer trees. route-8 runs that flow on
+7d87fcb: its first route ended with 379 violations after eight rounds (route-7: 5,609), and its
+second route follows route-5's pace (`runs/route-8.rst`). Setup misses by about 300 ps before
+repair, on the segment stage's list-gate enable, a ready chain that spans the lane.
 
 ## Throughput fix after the first freeze
 
