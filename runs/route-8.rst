@@ -155,5 +155,40 @@ repaired slew, setup and hold; then it laid every wire again. Violations by roun
      - 1,862
      - 1,116
 
-The padding, not the T1 fix, had made route-7's difference: with the global placer's padding
-restored, the new netlist routes as route-5's did.
+Rounds 6 to 15 read 776, 676, 476, 434, 296, 323, 232, 207, 200 and 192, the later rounds about
+ten minutes each. route-5's second route needed 33 rounds to end clean.
+
+The padding, not the T1 fix, had made most of route-7's difference: with the global placer's
+padding restored, the new netlist followed route-5's counts for the first six rounds. The last
+violations still sit in one place. Of the 192 after round 15, 186 lie in x 140 to 160 um,
+y 60 to 100 um, the block that stalled route-7, route-6, route-5c and route-5d:
+
+::
+
+    violation type      count        layer   count
+    Lef58EolKeepOut        81        M2         93
+    Short                  59        M3         41
+    Lef58SpacingEndOfLine  20        M4         29
+    Metal Spacing          19        M6         10
+    Lef58CutSpacingTable   11        M5          6
+
+Pin density alone does not single the block out: place-9's windows at x 140 to 160 um, y 70 to
+80 um hold 14.9 and 15.1 pins per um2, and its densest, at x 340 to 360 um, y 90 to 100 um
+(15.3), routes. No run here measured what else the block holds (wire demand through it, pin
+access of its cell types).
+
+State at this record
+--------------------
+
+The second route was still running at round 16 when the session's work was landed, so route-8
+has no repaired, routed or streamed database yet, and no sign-off. Its flow continues with the Vt
+stage, the final stage, GDS, ``signoff run`` and the project's checks.
+
+What limits it
+--------------
+
+- **Routing:** the block at x 140 to 160 um, y 60 to 100 um still takes the router tens of rounds.
+  A partial placement blockage or extra padding for the cells there, both judged at the first
+  route's count, is the next change to try.
+- **Setup:** the list-gate enable (above) sets the worst slack; the repair stage's SLVT swap took the worst
+  slack from -307.8 ps to -127.4 ps, and sign-off figures await the finished run.

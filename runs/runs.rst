@@ -380,7 +380,7 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - :doc:`route-7`
    * - place-9, route-8
      - 7d87fcb RTL, scripts of 7222b71, THREADS=14
-     - global placer padded again, enable trees; first route 379 violations after 8 rounds; second route running at this record
+     - global placer padded again, enable trees; first route 379 violations after 8 rounds; second route still running at 192 violations after round 15 when landed
      - -262.3 (placement); -298.6 (global route); -307.8 (after the first route)
      - -122,889.2 (placement); -228,231.6 (global route); -240,609.4 (after the first route)
      - -15.7 (after the first route)

@@ -30,8 +30,11 @@ reads only its own `-pad` options, so the write side packed to 18.7 pins per um2
 The flow of 7222b71 pads every cell in the global placer again (15.3 pins per um2 at most, as in
 route-5) and gives the enables of split clock gates buffer trees. route-8 runs that flow on
 7d87fcb: its first route ended with 379 violations after eight rounds (route-7: 5,609), and its
-second route follows route-5's pace (`runs/route-8.rst`). Setup misses by about 300 ps before
-repair, on the segment stage's list-gate enable, a ready chain that spans the lane.
+second route followed route-5's counts for six rounds, then slowed; it was still running, at 192
+violations after round 15, nearly all in x 140 to 160 um, y 60 to 100 um, when this status was
+written (`runs/route-8.rst`). Setup misses by about 300 ps before repair, on the segment stage's
+list-gate enable, a ready chain that spans the lane; the repair stage's SLVT swap took it to
+-127.4 ps on the first route's extracted wires.
 
 ## Throughput fix after the first freeze
 
@@ -76,7 +79,8 @@ pipeline's ready chain, and nothing was cut to reach the plan's figure.
 
 The physical figures in this table are those of the RTL of e6b2887 wherever the row names that
 commit. On the RTL of 7d87fcb, route-7 read -284.1 ps of setup at SS and -11.6 ps of hold at FF
-after its first route, before the repair stage, and did not finish.
+after its first route, before the repair stage, and did not finish; route-8 read -307.8 ps and
+-15.7 ps there and had not finished its second route when this was written.
 
 Figures that involve the SRAM macros rest on their typical-only timing views and are estimates.
 
@@ -102,8 +106,8 @@ in full and then the project's own checks (`scripts/project_checks.sh`): the sca
 four-state reset simulations on the final netlist, the floorplan and routing-layer check, the Vt
 mix, the clock balance, the read-out latency on every bank and the throughput with dot segments.
 It takes hours and runs outside CI. The throughput check passed on 7d87fcb (18 cycles); the checks
-on the final netlist have not run on that RTL, since route-7 did not finish. Give `THREADS=14` to
-repeat the recorded runs exactly: route-7 ran at 14 threads, and its placement came out the same
+on the final netlist have not run on that RTL, since neither route-7 nor route-8 has finished. Give `THREADS=14` to
+repeat the recorded runs exactly: route-7 and route-8 ran at 14 threads, and its placement came out the same
 at 4 and at 14.
 `make handoff` writes the GDS, LEF abstract, Liberty views, netlist, SPEF and SDC into
 `build/urc_lane/handoff/`, one OpenROAD session a corner. Its script, run by hand on route-5b's
