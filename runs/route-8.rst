@@ -156,7 +156,8 @@ repaired slew, setup and hold; then it laid every wire again. Violations by roun
      - 1,116
 
 Rounds 6 to 15 read 776, 676, 476, 434, 296, 323, 232, 207, 200 and 192, the later rounds about
-ten minutes each. route-5's second route needed 33 rounds to end clean.
+ten minutes each. Round 16 read 191 after 35 minutes, and round 17, which widens the rip-up,
+893. route-5's second route needed 33 rounds to end clean.
 
 The padding, not the T1 fix, had made most of route-7's difference: with the global placer's
 padding restored, the new netlist followed route-5's counts for the first six rounds. The last
@@ -180,7 +181,7 @@ access of its cell types).
 State at this record
 --------------------
 
-The second route was still running at round 16 when the session's work was landed, so route-8
+The second route was still running at round 18 when the session's work was landed, so route-8
 has no repaired, routed or streamed database yet, and no sign-off. Its flow continues with the Vt
 stage, the final stage, GDS, ``signoff run`` and the project's checks.
 
