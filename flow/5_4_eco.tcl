@@ -57,6 +57,16 @@ repair_timing -hold -hold_margin 15
 
 # Place what changed and route its nets again
 place_changed_cells $snapshot
+
+# Relieve the block where the first route left most of its violations
+# route-8's second route spent its last rounds on one block of a wide write-side mux, whose cells sit no denser than
+# their neighbours but whose many multi-pin nets fill the horizontal layers. Its cells are spread or padded apart and
+# the lane is legalized again; the router then reroutes every wire.
+set hot [hot_windows $reports/5_3_route_drc.rpt 10 $::env(HOT_MIN_MARKERS)]
+spread_hot_cells $hot $::env(HOT_REACH_X) $::env(HOT_REACH_Y) $::env(HOT_STRETCH)
+pad_hot_cells $hot $::env(HOT_MARGIN) $::env(HOT_PAD)
+detailed_placement
+check_placement
 global_route -end_incremental -verbose
 
 # Repair the slews of the new nets on their global routes

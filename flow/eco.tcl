@@ -938,3 +938,132 @@ proc nearby_clock_net {mover index times start low high reach guard taken afford
     }
     return [list $best $best_stages]
 }
+
+# Windows of a router's violation report that hold at least min_markers markers
+# The markers are binned by the lower left corner of their boxes into squares of size um. Each window is returned as
+# {x0 y0 x1 y1 markers}, in um.
+proc hot_windows {report size min_markers} {
+    if {![file exists $report]} {
+        error "hot_windows: no violation report $report"
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set bins {}
+    set markers 0
+    foreach {all x y} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        dict incr bins "[expr {int(floor($x / $size))}] [expr {int(floor($y / $size))}]"
+        incr markers
+    }
+    if {$markers != [regexp -all -line {^violation type} $text]} {
+        error "hot_windows: $markers boxes against [regexp -all -line {^violation type} $text] violations in $report"
+    }
+    set windows {}
+    dict for {bin count} $bins {
+        if {$count < $min_markers} continue
+        lassign $bin i j
+        lappend windows [list [expr {$i * $size}] [expr {$j * $size}] [expr {($i + 1) * $size}] [expr {($j + 1) * $size}] \
+            $count]
+    }
+    puts "Hot windows of $report: [llength $windows] of $size um with $min_markers or more of its $markers markers"
+    foreach window $windows {
+        puts "  [lrange $window 0 3]: [lindex $window 4] markers"
+    }
+    return $windows
+}
+
+# Spread the logic cells around the hot windows
+# The first route's violations gather where many multi-pin nets of one wide mux share a few rows (route-8), and the
+# horizontal layers there are full. Every movable logic cell within reach_x and reach_y of the markers' centre is
+# pushed away from it: its offset grows by the factor 1 + stretch * (1 - r)^2, where r is its offset measured in reaches
+# (r < 1). Density at the centre falls by about (1 + stretch)^2 and no ring gets denser by more than stretch / 3 in
+# each direction, so the mux's rows spread over more rows and its pins over more tracks. Clock buffers, clock gates,
+# macros and fixed cells stay; the detailed placer then legalizes the whole lane.
+proc spread_hot_cells {windows reach_x reach_y stretch} {
+    if {![llength $windows] || $stretch <= 0} {
+        puts "Hot cell spread: nothing to spread"
+        return 0
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set sum_x 0.0
+    set sum_y 0.0
+    set sum 0
+    foreach window $windows {
+        lassign $window x0 y0 x1 y1 count
+        set sum_x [expr {$sum_x + $count * ($x0 + $x1) / 2.0}]
+        set sum_y [expr {$sum_y + $count * ($y0 + $y1) / 2.0}]
+        incr sum $count
+    }
+    set cx [expr {$sum_x / $sum}]
+    set cy [expr {$sum_y / $sum}]
+    set moved 0
+    set furthest 0.0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL|ICG)} [$master getName]]} continue
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+        }
+        if {$clock} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set u [expr {($x - $cx) / $reach_x}]
+        set v [expr {($y - $cy) / $reach_y}]
+        set r [expr {sqrt($u * $u + $v * $v)}]
+        if {$r >= 1.0} continue
+        set grow [expr {$stretch * (1.0 - $r) * (1.0 - $r)}]
+        set dx [expr {round(($x - $cx) * $grow * $dbu)}]
+        set dy [expr {round(($y - $cy) * $grow * $dbu)}]
+        if {$dx == 0 && $dy == 0} continue
+        lassign [$inst getLocation] lx ly
+        $inst setLocation [expr {$lx + $dx}] [expr {$ly + $dy}]
+        set step [expr {hypot($dx, $dy) / $dbu}]
+        if {$step > $furthest} {
+            set furthest $step
+        }
+        incr moved
+    }
+    puts [format "Hot cell spread: %d cells moved around (%.1f, %.1f) um, at most %.2f um" $moved $cx $cy $furthest]
+    return $moved
+}
+
+# Pad the logic cells in and around the hot windows for the detailed placer
+# Multi-pin cells that abut leave the M2 tracks above them to their own pin access. Padding every logic cell within
+# margin um of a hot window by pad sites on each side makes the detailed placer part them. The padding lives only in
+# this run of the placer.
+proc pad_hot_cells {windows margin pad} {
+    if {![llength $windows] || $pad <= 0} {
+        puts "Hot cell padding: nothing to pad"
+        return 0
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set padded {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        foreach window $windows {
+            lassign $window x0 y0 x1 y1
+            if {$x >= $x0 - $margin && $x < $x1 + $margin && $y >= $y0 - $margin && $y < $y1 + $margin} {
+                lappend padded [$inst getName]
+                break
+            }
+        }
+    }
+    if {[llength $padded]} {
+        set_placement_padding -instances [get_cells $padded] -left $pad -right $pad
+    }
+    puts "Hot cell padding: [llength $padded] cells padded by $pad sites on each side"
+    return [llength $padded]
+}

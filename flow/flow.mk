@@ -47,7 +47,17 @@ FIRST_ROUTE_ROUNDS ?= 8
 export THREADS DESIGN_TOP FLOW_DIR BUILD_DIR SDC_FILE RTL_FILES SYNTH_VT SYNTH_CLOCK_PS
 export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CONTROL_BAND CONTEXT_BAND SOUTH_BAND
 export PIN_SPAN_START PIN_SPAN_END PLACE_DENSITY GATE_CLOCK_LEAD CLOCK_GATE_SPLIT CLOCK_GATE_CELL CTS_GATE_TREES GRT_REPAIR GRT_CLOCK_PASS
-export FIRST_ROUTE_ROUNDS
+# Relief of the block where the first route leaves most of its violations: 10 um windows with HOT_MIN_MARKERS or more
+# markers; logic cells within HOT_REACH_X and HOT_REACH_Y um of their centre are pushed apart by HOT_STRETCH, and
+# logic cells within HOT_MARGIN um of them padded by HOT_PAD sites a side. 0 turns either off.
+HOT_MIN_MARKERS ?= 20
+HOT_REACH_X ?= 40
+HOT_REACH_Y ?= 24
+HOT_STRETCH ?= 0.8
+HOT_MARGIN ?= 5
+HOT_PAD ?= 0
+
+export FIRST_ROUTE_ROUNDS HOT_MIN_MARKERS HOT_REACH_X HOT_REACH_Y HOT_STRETCH HOT_MARGIN HOT_PAD
 
 PYTHON_EXE ?= python3
 
@@ -99,7 +109,7 @@ $(BUILD_DIR)/5_3_route.stamp: $(BUILD_DIR)/5_2_grt.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/5_2_grt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/5_3_route.tcl,$(FIRST_ROUTE_ROUNDS))
 
 $(BUILD_DIR)/5_4_eco.stamp: $(BUILD_DIR)/5_3_route.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/5_3_route.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/5_4_eco.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_skew.tcl scripts/clock_balance.tcl $(SDC_FILE),)
+	$(call content_stamp,$(BUILD_DIR)/5_3_route.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/5_4_eco.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_skew.tcl scripts/clock_balance.tcl $(SDC_FILE),$(HOT_MIN_MARKERS) $(HOT_REACH_X) $(HOT_REACH_Y) $(HOT_STRETCH) $(HOT_MARGIN) $(HOT_PAD))
 
 $(BUILD_DIR)/5_5_vt.stamp: $(BUILD_DIR)/5_4_eco.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/5_4_eco.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/5_5_vt.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILE),)
