@@ -75,6 +75,11 @@ module urc_segment
     return KIND_OTHER;
   endfunction
 
+  // Check a depth against the limits of a whole beat
+  function automatic logic fits_at_depth(input logic [4:0] at, input logic [6:0] floor, input logic [6:0] pushes);
+    return 7'(at) >= floor && 7'(at) + pushes <= 7'(STACK_DEPTH);
+  endfunction
+
   // Count the ones of a position vector with an adder tree
   function automatic logic [5:0] count_positions(input logic [POSITIONS-1:0] bits);
     logic [63:0][5:0] sum;
@@ -595,6 +600,27 @@ module urc_segment
   logic slow_literal;
   logic [4:0] next_depth;
   logic next_literal;
+  logic [POINTERS-1:0] fast_landing;
+  logic [POINTERS-1:0] slow_landing;
+  logic fast_landing_select;
+  logic slow_landing_select;
+  logic first_landing;
+  logic exhausted_after;
+  logic later_done;
+  logic list_done_fast;
+  logic list_done_slow;
+  logic [2*EVENTS:0] window_done;
+  logic [2*EVENTS:0] delta_match;
+  logic fixed_done;
+  logic fast_start_done;
+  logic slow_pop;
+  logic slow_push;
+  logic slow_start_done;
+  logic start_fixed;
+  logic advance_start_done;
+  logic idle_fast;
+  logic idle_start_done;
+  logic next_beat_done;
 
   assign advance = tab_valid && x_ready;
   assign clean_start = first && tab_sop;
@@ -669,8 +695,6 @@ module urc_segment
     delta = position[0] ? first_delta : delta_select;
   end
 
-  assign beat_done = exhausted && (second_half || !tab_has_cap);
-
   // Update the depth by the pushes and pops of the sub-beat
   always_comb begin
     pointer_kind = KIND_EMPTY;
@@ -698,6 +722,109 @@ module urc_segment
     end
     next_depth = use_fast ? fast_depth : slow_depth;
     next_literal = use_fast ? start_literal : slow_literal;
+  end
+
+  // Find where each step from a boundary lands, and whether the beat is exhausted there
+  always_comb begin
+    for (int k = 0; k < POINTERS; k++) begin
+      fast_landing[k] = 1'b0;
+      for (int i = 0; i <= EVENTS; i++) begin
+        if (k + i < POINTERS) begin
+          fast_landing[k] = fast_landing[k] | (tab_fast_step[k][i] && tab_fast_exhausted[(k + i) % POINTERS]);
+        end
+      end
+      if (tab_slow_step[k]) begin
+        slow_landing[k] = k + 1 < POINTERS && tab_slow_exhausted[(k + 1) % POINTERS];
+      end else begin
+        slow_landing[k] = tab_slow_exhausted[k];
+      end
+    end
+  end
+
+  // Tell whether the next sub-beat of this beat ends it
+  always_comb begin
+    fast_landing_select = 1'b0;
+    slow_landing_select = 1'b0;
+    for (int k = 1; k < POINTERS; k++) begin
+      fast_landing_select = fast_landing_select | (position[k] && fast_landing[k]);
+      slow_landing_select = slow_landing_select | (position[k] && slow_landing[k]);
+    end
+    if (split_now) begin
+      first_landing = use_fast ? tab_fast_exhausted[0] : tab_slow_exhausted[0];
+    end else begin
+      first_landing = use_fast ? fast_landing[0] : slow_landing[0];
+    end
+    exhausted_after = (position[0] && first_landing) || (slow ? slow_landing_select : fast_landing_select);
+    later_done = exhausted_after && (second_half || exhausted || !tab_has_cap);
+  end
+
+  // Tell whether the listed beat's first sub-beat ends it at each depth that this sub-beat can leave
+  // The window is compared with the listed limits directly, so that only the pick below waits for this sub-beat.
+  always_comb begin
+    list_done_fast = !list_has_cap && fast_exhausted[0];
+    list_done_slow = !list_has_cap && slow_exhausted[0];
+    for (int v = 0; v <= 2 * EVENTS; v++) begin
+      if (fits_at_depth(5'(start_depth + 5'(v - EVENTS)), depth_floor, beat_pushes)) begin
+        window_done[v] = list_done_fast;
+      end else begin
+        window_done[v] = list_done_slow;
+      end
+      delta_match[v] = delta == DELTA_BITS'(v - EVENTS);
+    end
+    if (list_sop) begin
+      fixed_done = depth_fits[1] ? list_done_fast : list_done_slow;
+    end else begin
+      fixed_done = list_done_fast;
+    end
+  end
+
+  // Pick the outcome by the depth change of this sub-beat
+  always_comb begin
+    fast_start_done = 1'b0;
+    for (int v = 0; v <= 2 * EVENTS; v++) begin
+      fast_start_done = fast_start_done | (delta_match[v] && window_done[v]);
+    end
+    slow_pop = slow_take && pointer_kind == KIND_DOTDOT && start_depth >= 5'd3;
+    slow_push = slow_take && !pointer_end
+                && (pointer_kind == KIND_OTHER || (pointer_kind == KIND_EMPTY && start_depth == 5'd1));
+    slow_start_done = (slow_pop && window_done[EVENTS-1])
+                      || (slow_push && (start_depth < 5'(MAX_DEPTH) ? window_done[EVENTS+1] : list_done_fast))
+                      || (!slow_pop && !slow_push && window_done[EVENTS]);
+    start_fixed = list_sop || start_literal;
+    advance_start_done = (start_fixed && fixed_done) || (!start_fixed && use_fast && fast_start_done)
+                         || (!start_fixed && !use_fast && slow_start_done);
+  end
+
+  // Tell whether the listed beat's first sub-beat ends it when it loads into an empty tab register
+  always_comb begin
+    if (list_sop) begin
+      idle_fast = depth_fits[1];
+    end else begin
+      idle_fast = literal || fits_at_depth(depth, depth_floor, beat_pushes);
+    end
+    idle_start_done = idle_fast ? list_done_fast : list_done_slow;
+  end
+
+  // Follow the next sub-beat of this beat, the next beat after an advance that ends this one, or a beat that loads
+  // A stalled sub-beat keeps its flag. The depth only changes on an advance, since a flow is loaded while the stage is
+  // idle.
+  always_comb begin
+    if (advance) begin
+      next_beat_done = beat_done ? advance_start_done : later_done;
+    end else begin
+      next_beat_done = tab_load ? idle_start_done : beat_done;
+    end
+  end
+
+  // Register the end of the beat a sub-beat ahead
+  // Keep beat_done in a flop, because the tab, list and held-beat gates and s_ready follow it. The exhausted terms
+  // are about 16 gates deep, and the list gate is split into clones along the strip.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_done <= 1'b0;
+    end else begin
+      beat_done <= next_beat_done;
+    end
   end
 
   urc_clock_gate u_iterator_gate (
