@@ -22,7 +22,7 @@ model-test:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# k-induction proofs behind the equivalent mutant of the segment stage, with their negative tasks
+# k-induction proofs of the decode and segment stages, with their negative tasks
 formal:
 	tests/formal/run.sh
 

@@ -77,7 +77,7 @@ module urc_segment
 
   // Check a depth against the limits of a whole beat
   function automatic logic fits_at_depth(input logic [4:0] at, input logic [6:0] floor, input logic [6:0] pushes);
-    return 7'(at) >= floor && 7'(at) + pushes <= 7'(STACK_DEPTH);
+    return at >= 5'd1 && at <= 5'(STACK_DEPTH) && 7'(at) >= floor && 7'(at) + pushes <= 7'(STACK_DEPTH);
   endfunction
 
   // Count the ones of a position vector with an adder tree

@@ -15,6 +15,8 @@ checks=(
   "segment_list prove PASS"
   "segment_list entry_32 FAIL"
   "segment_list power_up FAIL"
+  "segment_done prove PASS"
+  "segment_done free_load FAIL"
 )
 
 # Run one task at a time, because a proof runs its base case and induction side by side
