@@ -489,6 +489,15 @@ def directed_case():
             send(head + b"/" * count + b"./" + pattern_bytes(29 - count), [len(head)])
             send(head + b"/" * count + pattern_bytes(31 - count), [len(head)])
 
+    # End a beat with bytes after 1 to 31 collapsed slashes and no end mark, at full and fallback pace
+    for head in (b"/x", b"abc"):
+        for count in range(1, 32):
+            send(head + b"/" * count + pattern_bytes(32 - count) + b"z", [len(head), len(head) + 32])
+
+    # Follow a fallback beat whose last boundary leaves the depth alone with a '..' that fits one level deeper
+    for tail in (b"//", b"/./", b"/../"):
+        send(b"abc" + tail + b"../x", [3, 3 + len(tail)])
+
     # Send dot-only URIs, alone and with empty beats around them
     for raw in DOT_URIS:
         send(raw)
