@@ -139,6 +139,12 @@ of the segment stage, and by short bench runs. The resolver, the pack stage and 
 segment stage were not read for this check. T1 is a miss of the throughput bound, found in this
 check and fixed in the RTL that was frozen again after it.
 
+A fifth change came out of the routed timing of that RTL. The segment stage's end-of-beat flag is
+now a register, worked out a sub-beat ahead, so that the tab, list and held-beat clock gates and
+``s_ready`` no longer wait for the iterator's pointer logic. It changes no cycle of the stage's
+behaviour, which a k-induction proof in ``tests/formal`` shows for the flag. This change has not
+been through the reading described above.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 30 26

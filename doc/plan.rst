@@ -144,6 +144,12 @@ out on the assumption that the depth stays clear of its limits, together with a 
 depth from 1 to 24 of whether the whole beat does so. The iterator moves a one-hot pointer by
 the step read from these tables, so its cycle is a few gates long. A beat that comes near depth 2
 or 24 falls back to one boundary a cycle under the exact rules, so only its cycle count changes.
+The iterator also keeps, in a register, whether its current sub-beat ends the beat. It works the
+flag out a sub-beat ahead, from where the step lands in the tables, and for the next beat from
+that beat's limits at each depth that the step can leave. The third register's ready, which opens
+its own clock gate and those of the first two and gives the stage's ``s_ready``, therefore no
+longer waits for the pointer logic. The flag relies on a flow being loaded only while the stage is
+idle, as the flow switch described under Flow state does.
 The last two registers resolve the keep bits and count the kept bytes and push offsets.
 
 ``EVENTS_PER_CYCLE`` is the sizing parameter, with an accepted range of 2 to 6. It sets the

@@ -2,25 +2,37 @@ function: bench, coverage and mutants
 =====================================
 
 ``signoff run signoff/urc_lane.toml --only lock,design,bench,coverage,mutants`` at
-``EVENTS_PER_CYCLE`` = 2. The table gives the run on the RTL of 7d87fcb (the rewind and read-out
-claim fix of design review row T1), at ``-j 6`` on a copy of the tree, where the lock check had
-no lock beside it and read N/A. Each figure equals the run on the RTL of e6b2887; the draw caught
-29 of 30 and 20 of 20 again, with the same mutant at line 422 counted equivalent.
+``EVENTS_PER_CYCLE`` = 2. The last column is the run on the RTL of 1f86d2e, which registers the
+segment stage's end-of-beat flag (see Registered end of beat below), with the cases of ec0d236,
+at ``-j 2``. The column before it is the run on the RTL of 7d87fcb (the rewind and read-out claim
+fix of design review row T1), at ``-j 6`` on a copy of the tree, where the lock check had no lock
+beside it and read N/A. Each figure of that run equals the run on the RTL of e6b2887, and the
+draw caught 29 of 30 and 20 of 20 in all three, with the same mutant at line 422 (line 427 on
+1f86d2e) counted equivalent.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
+     - 7d87fcb
+     - 1f86d2e
+   * - lock
+     - N/A
+     - 2 of 2 items passed
    * - bench
+     - 14 of 14 items passed, ten runs, ``bench_uri_cycles`` = 15
      - 14 of 14 items passed, ten runs, ``bench_uri_cycles`` = 15
    * - coverage, lines
      - 99.6%, 1,557 of 1,563 (at least 90%)
+     - 99.6%, 1,652 of 1,658
    * - coverage, branches
      - 99.4%, 472 of 475 (at least 90%)
+     - 99.4%, 517 of 520
    * - mutants, all
      - passed, 29 of 30 caught, 2 proved equivalent, 2 set aside (RAM pins, scan mode)
+     - passed, 29 of 30 caught, 2 proved equivalent, 2 set aside (RAM pins, scan mode)
    * - mutants, control
+     - passed, 20 of 20 caught, 1 proved equivalent
      - passed, 20 of 20 caught, 1 proved equivalent
 
 The first draw on the rebuilt segment stage caught only 23 of 30. Its survivors showed three
@@ -163,3 +175,93 @@ Two wrong forms of the fix were run on copies of the tree, to see that the check
 
 On 7d87fcb, ``scripts/dot_throughput.sh`` passes at 18 cycles (longest interval on the same
 context; 15 on new contexts).
+
+Registered end of beat
+----------------------
+
+On the RTL of 7d87fcb the segment stage's ``beat_done`` was a combinational term, about 16 gates
+behind ``u_segment.later``, and ``tab_ready``, ``list_ready``, the enables of the tab, list and
+held-beat clock gates and ``s_ready`` all followed it. The list gate's enable, split into 128
+clones along the strip, was the worst setup path of every placement of that RTL (about -300 ps
+at SS before repair, -127.4 ps after the SLVT swap, see ``runs/route-8.rst``).
+
+From 1c7a89a ``beat_done`` is a flop, set a sub-beat ahead. While a beat goes on, the iterator
+reads from the tab tables where the current step lands and whether the beat is exhausted there.
+When the current sub-beat ends the beat, it checks the listed beat's depth limits at each depth
+that the step can leave and picks the one that the step leaves. A beat that loads into an empty
+tab register is checked at the current depth. The enables and ``s_ready`` now follow the flag, the
+valid bits and the ready from the resolver, and no cycle of the stage's behaviour changes.
+
+The flag must equal the old term whenever the tab register is valid, or the iterator would end a
+beat early or late. ``make formal`` proves this by k-induction, with the iterator and tab facts
+that the induction step needs as further assertions: ``first`` and ``later`` opposite, ``fast``
+and ``slow`` opposite, no second half at a beat's first sub-beat, a one-hot pointer, one-hot fast
+steps that stay inside the list, and fast depth changes of at most 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job and task
+     - Property
+     - Assumed
+     - Result
+   * - ``segment_done`` ``prove``
+     - ``beat_done`` equals ``exhausted && (second_half || !tab_has_cap)`` while ``tab_valid`` is
+       high, and the facts above
+     - Reset in the first cycle, ``test_mode`` at 0, and ``load_enable`` only while the stage is
+       idle. Every other input is free.
+     - pass, 18 s
+   * - ``segment_done`` ``free_load``
+     - the same
+     - as ``prove``, with ``load_enable`` free
+     - fails at step 7, as it should (29 s)
+
+The lane loads a parked flow only after the pipeline has drained (the plan, section Flow state), so
+the load assumption holds there. The other five tasks of ``make formal`` gave their expected
+status again on 1f86d2e.
+
+The first run on 1f86d2e, with the cases before ec0d236, left two control mutants alive.
+``position[k] && tab_slow_exhausted[k]`` stuck at 0 at entry 29 no longer moves the end of the
+beat, which now comes from the landing tables, and only drops the bytes after the beat's last
+boundary. The cases ended such beats with an end mark, so no byte followed. The condition of a slow
+push stuck at 1 only changes the pick for the next beat when the current beat's last boundary
+leaves the depth alone, and the next beat's ``..`` fits one level deeper but not at the depth
+itself. ec0d236 adds both to the directed case: beats with bytes after 1 to 31 collapsed slashes
+and no end mark, at both paces, and a ``../x`` beat behind fallback beats that end in ``//``,
+``/./`` and ``/../``. A hand run of each mutant then fails the ``directed`` run on wrong egress
+bytes, and the draw above catches 20 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 7d87fcb
+     - 1f86d2e
+   * - ``bench_uri_cycles`` (workload)
+     - 15
+     - 15
+   * - ``dot_uri_cycles`` (``scripts/dot_throughput.sh``)
+     - 18 (92 URIs in 1,449 cycles)
+     - 18 (92 URIs in 1,449 cycles)
+   * - read-out latency (``scripts/readout_latency.sh`` on the RTL)
+     - 3 cycles on all 16 banks, 476 reads
+     - 3 cycles on all 16 banks, 476 reads
+   * - ``make synth``: cells, flops, standard-cell area
+     - 62,087, 14,161, 8,819.6 um2
+     - 62,121, 14,162, 8,837.1 um2
+   * - the segment stage synthesized alone with the same script: cells, flops
+     - 20,455, 4,545
+     - 20,972, 4,546
+
+The flop count grows by the flag alone. Synthesized alone, the segment stage takes 517 cells more
+(2.0% of its area), mostly for the landing tables and the depth window. The flat synthesis of the
+lane differs by 34 cells.
+
+No flow stage has run on this RTL, so its timing is not measured. As an estimate, the segment
+stage's netlist was placed alone in OpenROAD (global placement, ``repair_design`` and
+``repair_timing``, ideal clocks, 1.0 GHz with 30 ps of uncertainty, no clock-gate lead). After
+``repair_design`` the list, tab and held-beat gate enables read -1.4, +32.0 and -37.7 ps on
+7d87fcb, and +561.0, +609.9 and +548.2 ps on 1f86d2e. The new flag's input is the closest of the
+changed endpoints at +19.7 ps, from the depth register through the depth window. The placement
+of the whole lane, where the enables run along the strip, has not been repeated.
+

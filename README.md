@@ -34,7 +34,10 @@ second route followed route-5's counts for six rounds, then slowed; it was still
 violations after round 15, nearly all in x 140 to 160 um, y 60 to 100 um, when this status was
 written (`runs/route-8.rst`). Setup misses by about 300 ps before repair, on the segment stage's
 list-gate enable, a ready chain that spans the lane; the repair stage's SLVT swap took it to
--127.4 ps on the first route's extracted wires.
+-127.4 ps on the first route's extracted wires. From 1c7a89a the segment stage keeps its
+end-of-beat flag in a register, set a sub-beat ahead, so that the tab, list and held-beat gate
+enables and `s_ready` no longer wait for the iterator. No cycle of the stage changes (a k-induction
+proof in `make formal`), and no flow stage has run on that RTL yet (`runs/function.rst`).
 
 ## Throughput fix after the first freeze
 
@@ -48,6 +51,8 @@ coverage and mutants pass with the same figures as before (`runs/function.rst`).
 
 The RTL was frozen at commit e6b2887 and again, after the T1 fix, at 7d87fcb. The synthesis of
 e6b2887 gave 60,358 cells and 13,851 flops, that of 7d87fcb 62,087 cells and 14,161 flops. The
+registered end-of-beat flag of 1c7a89a and 1f86d2e changes the RTL after that freeze, for timing
+only; its synthesis gave 62,121 cells and 14,162 flops. The
 outline computed from the first (cells and macros at 47% of the core, about 4:1) is fixed in
 `flow/flow.mk` for every later run:
 
@@ -63,14 +68,14 @@ outline computed from the first (cells and macros at 47% of the core, about 4:1)
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | -210.0 ps, TNS -108.5 ns after extraction (route-2); -4.6 ps at 1 endpoint after repair on extracted wires and the Vt stage (`signoff run`) | route-2, e6b2887, scripts ecccdaf; route-5e, e6b2887, route-5's metal, Vt stage of b066b48 |
 | Control clock | 500 MHz, derived 2:1 | met; trees +1.5 ps (SS) and -7.2 ps (FF) apart at the crossing registers after extraction, within the 10 ps target (`scripts/clock_balance_check.tcl`) | route-5, e6b2887, scripts 412ef89 |
 | Hold | 8 ps at FF | +17.2 ps at SS and +3.5 ps at TT; -6.7 ps at FF in func and shift (3 endpoints, TNS -12.0 ps) (`signoff run`). The flow's final report now reads the RVT views and equals sign-off (6bc5ab6); it had read +2.9 ps on route-5b where sign-off read -9.6 ps | route-5e, e6b2887, route-5's metal, Vt stage of b066b48 |
-| Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles on the workload, which has no dot segments (`bench_uri_cycles`); 18 cycles when most beats end a written segment and then `..` (`scripts/dot_throughput.sh`, design review T1; 35 on the RTL of e6b2887) | signoff bench, 7d87fcb; dotload, 7d87fcb |
+| Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles on the workload, which has no dot segments (`bench_uri_cycles`); 18 cycles when most beats end a written segment and then `..` (`scripts/dot_throughput.sh`, design review T1; 35 on the RTL of e6b2887) | signoff bench and dotload, 7d87fcb and 1f86d2e |
 | Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles on all 16 banks, 476 reads, on the RTL and the final netlist (`scripts/readout_latency.sh`) | route-5, e6b2887, scripts 412ef89 |
-| Cells | about 50,000, `EVENTS_PER_CYCLE` set within 2 to 6 to come nearest | 62,087 at 2 after synthesis of 7d87fcb (60,358 on e6b2887); 89,654 with scan, split gates, clock tree, hold cells and repair on e6b2887 | route-7, 7d87fcb; place-7, route-5, e6b2887 |
+| Cells | about 50,000, `EVENTS_PER_CYCLE` set within 2 to 6 to come nearest | 62,121 at 2 after synthesis of 1f86d2e (62,087 on 7d87fcb, 60,358 on e6b2887); 89,654 with scan, split gates, clock tree, hold cells and repair on e6b2887 | `make synth`, 1f86d2e; route-7, 7d87fcb; place-7, route-5, e6b2887 |
 | Outline | about 4:1, 47%, fixed at RTL freeze | see above | place-7, e6b2887 |
 | Vt mix | SLVT at most 35% of cells | 6.4% (5,746 SLVT cells of 89,654; `scripts/vt_mix.py`) | route-5e, e6b2887, Vt stage of b066b48 |
 | Signal layers | M1 to M7, M8 and M9 power | global route on M2 to M7 (clocks on M4 to M7) without overflow; both detailed routes end with no violation (16 and 33 rounds); `signoff` drc and lvs pass | route-5, e6b2887, scripts 412ef89 |
 | Static IR drop | within 3% per rail | 2.1% in `signoff` ir (static, supplies over the M9 pins; SRAM power from Liberty only, an estimate) | route-5, e6b2887, scripts 412ef89 |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | pass; 99.6% and 99.4%; 96.7% of mutants, 100% of control mutants; the one mutant counted equivalent is proved so on valid data by k-induction (`make formal`, `runs/function.rst`) | route-4 `signoff run`, e6b2887; bench, coverage and mutants pass again in route-5 |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | pass; 99.6% and 99.4%; 96.7% of mutants, 100% of control mutants; the one mutant counted equivalent is proved so on valid data by k-induction (`make formal`, `runs/function.rst`) | route-4 `signoff run`, e6b2887; bench, coverage and mutants pass again in route-5, on 7d87fcb and on 1f86d2e |
 | Scan | full scan, 8 chains, never mixing clocks | 7 chains on `clk` and 1 on `ctrl_clk`; the shift simulation passes through all 8 chains (13,847 flops) on the final netlist | route-5, e6b2887, scripts 412ef89 |
 
 The cell count is above the planned 50,000 at every setting of `EVENTS_PER_CYCLE`. The segment
@@ -125,7 +130,7 @@ the default flow because its routing did not converge (route-5c, route-5d).
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's unit tests |
 | `make bench` | the testbench, coverage and mutants through `signoff` |
-| `make formal` | the k-induction proofs behind the equivalent mutant |
+| `make formal` | the k-induction proofs behind the equivalent mutant and the registered end-of-beat flag |
 | `make place-png` | the placement picture |
 
 `build/` is a link to a folder of your choice outside the checkout.
