@@ -63,8 +63,8 @@ place_changed_cells $snapshot
 # their neighbours but whose many multi-pin nets fill the horizontal layers. Its cells are spread or padded apart and
 # the lane is legalized again; the router then reroutes every wire.
 set hot [hot_windows $reports/5_3_route_drc.rpt 10 $::env(HOT_MIN_MARKERS)]
-spread_hot_cells $hot $::env(HOT_REACH_X) $::env(HOT_REACH_Y) $::env(HOT_STRETCH)
-pad_hot_cells $hot $::env(HOT_MARGIN) $::env(HOT_PAD)
+set relieved [spread_hot_cells $hot $::env(HOT_REACH_X) $::env(HOT_REACH_Y) $::env(HOT_STRETCH)]
+incr relieved [pad_hot_cells $hot $::env(HOT_MARGIN) $::env(HOT_PAD)]
 detailed_placement
 check_placement
 global_route -end_incremental -verbose
@@ -77,6 +77,14 @@ repair_new_net_slews $::env(BUILD_DIR)/5_3_route.spef 15
 # never finished in a run: route-6, which kept them, stalled in the densest block. route-5 laid every wire again and
 # routed clean.
 unroute_all_nets
+
+# Route the lane globally afresh after moving the hot block
+# The incremental router lays the moved cells' nets around the first route's wires, which are still in place, and
+# with thousands of such nets the detailed route started from twice route-8's violations (route-10).
+if {$relieved} {
+    pin_access
+    tee -file $reports/5_4_eco_grt_usage.rpt [list global_route -congestion_iterations 20 -allow_congestion -verbose]
+}
 eco_detailed_route $reports 4
 
 # Fill the free sites again and check
