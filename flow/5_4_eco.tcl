@@ -80,7 +80,7 @@ unroute_all_nets
 
 # Route the lane globally afresh after moving the hot block
 # The incremental router lays the moved cells' nets around the first route's wires, which are still in place, and
-# with thousands of such nets the detailed route started from twice route-8's violations (route-10).
+# with thousands of such nets the detailed route started from 63,150 violations against route-8's 47,582 (route-10).
 if {$relieved} {
     pin_access
     tee -file $reports/5_4_eco_grt_usage.rpt [list global_route -congestion_iterations 20 -allow_congestion -verbose]
