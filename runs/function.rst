@@ -257,11 +257,7 @@ The flop count grows by the flag alone. Synthesized alone, the segment stage tak
 (2.0% of its area), mostly for the landing tables and the depth window. The flat synthesis of the
 lane differs by 34 cells.
 
-No flow stage has run on this RTL, so its timing is not measured. As an estimate, the segment
-stage's netlist was placed alone in OpenROAD (global placement, ``repair_design`` and
-``repair_timing``, ideal clocks, 1.0 GHz with 30 ps of uncertainty, no clock-gate lead). After
-``repair_design`` the list, tab and held-beat gate enables read -1.4, +32.0 and -37.7 ps on
-7d87fcb, and +561.0, +609.9 and +548.2 ps on 1f86d2e. The new flag's input is the closest of the
-changed endpoints at +19.7 ps, from the depth register through the depth window. The placement
-of the whole lane, where the enables run along the strip, has not been repeated.
-
+The whole lane on this RTL was placed by the flow (place-10, scripts of 053e791, 6 threads). Setup
+at SS after placement's repair reads -71.4 ps with a TNS of -23.5 ns, against -262.3 ps and
+-122.9 ns for the same flow on 7d87fcb (place-9). Its worst path no longer ends at a gate enable.
+It runs from ``u_rotate.lane`` to ``u_readout.head_uri`` (see ``runs/route-9.rst``).
