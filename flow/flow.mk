@@ -49,13 +49,14 @@ export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CONTROL_BAND CONTEXT_
 export PIN_SPAN_START PIN_SPAN_END PLACE_DENSITY GATE_CLOCK_LEAD CLOCK_GATE_SPLIT CLOCK_GATE_CELL CTS_GATE_TREES GRT_REPAIR GRT_CLOCK_PASS
 # Relief of the block where the first route leaves most of its violations: 10 um windows with HOT_MIN_MARKERS or more
 # markers; logic cells within HOT_REACH_X and HOT_REACH_Y um of their centre are pushed apart by HOT_STRETCH, and
-# logic cells within HOT_MARGIN um of them padded by HOT_PAD sites a side. 0 turns either off.
+# logic cells within HOT_MARGIN um of them padded by HOT_PAD sites a side. 0 turns either off. The spread was run
+# only with an incremental global route (route-9), so the padding of route-11 is the default.
 HOT_MIN_MARKERS ?= 20
 HOT_REACH_X ?= 40
 HOT_REACH_Y ?= 24
-HOT_STRETCH ?= 0.8
+HOT_STRETCH ?= 0
 HOT_MARGIN ?= 5
-HOT_PAD ?= 0
+HOT_PAD ?= 2
 
 export FIRST_ROUTE_ROUNDS HOT_MIN_MARKERS HOT_REACH_X HOT_REACH_Y HOT_STRETCH HOT_MARGIN HOT_PAD
 
