@@ -388,3 +388,43 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - 379 (first route)
      -
      - :doc:`route-8`
+   * - route-9
+     - 7d87fcb RTL, route-8's first route, scripts of 29bf321, THREADS=7
+     - hot block spread (``HOT_STRETCH`` 0.8), incremental global route of 16,233 nets; second route stopped in round 1 after 113,185 violations in round 0
+     - -127.4 (repair stage, after the SLVT swap)
+     - -32,112.7 (same)
+     -
+     - 0
+     - 113,185 (round 0, stopped)
+     -
+     - :doc:`route-9`
+   * - route-10
+     - 7d87fcb RTL, route-8's first route, scripts of 29bf321, THREADS=7, ``HOT_PAD`` 2
+     - hot block padded, incremental global route of 8,471 nets; second route stopped in round 4 after 20,868 violations in round 3
+     - -127.4 (same)
+     - -32,112.7 (same)
+     -
+     - 0
+     - 20,868 (round 3, stopped)
+     -
+     - :doc:`route-9`
+   * - route-11
+     - 7d87fcb RTL, route-8's first route, scripts of e2dc0ca, THREADS=8, ``HOT_PAD`` 2
+     - hot block padded, fresh global route of the whole lane; second route at 173 violations after round 14, still running when landed
+     - -127.4 (same)
+     - -32,112.7 (same)
+     -
+     - 0
+     - 173 (round 14)
+     -
+     - :doc:`route-9`
+   * - place-10, route-12
+     - 1f86d2e RTL, scripts of 053e791, THREADS=6, from an empty folder
+     - registered end-of-beat flag; global route without overflow; first route running when landed
+     - -71.4 (placement); -134.6 (clock tree); -166.5 (global route)
+     - -23,506.3 (placement); -64,064.7 (clock tree); -87,274.7 (global route)
+     - -14.2 (placement); +0.2 (clock tree); +9.6 (global route)
+     - 0
+     - not finished
+     -
+     - :doc:`route-9`

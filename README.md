@@ -11,33 +11,31 @@ standard cells.
 
 ![Routed lane of the frozen RTL after repair on extracted wires, run route-5 (e6b2887, scripts 412ef89)](runs/layout.png)
 
-**Status: not signed off.** The RTL was frozen at e6b2887, then changed once after the freeze to
-fix a throughput miss (design review row T1), and is frozen again at 7d87fcb; the outline stays the
+**Status: not signed off.** The RTL was frozen at e6b2887, changed after that freeze to fix a
+throughput miss (design review row T1, 7d87fcb) and then to register the segment stage's
+end-of-beat flag for timing (1c7a89a, 1f86d2e), and is frozen at 1f86d2e. The outline stays the
 one computed at the first freeze. The flow runs from synthesis to GDS at full size, with full
 scan, clock gates split into clones of eight registers on ICGx4, SRAMs clocked from the register
 tree, and repair stages on the extracted wires of the routed lane: they swap failing logic to
 SLVT, move late port registers up the clock tree or onto a nearby clock net, repair slew, setup
-and hold, route the lane again and swap Vt once more for setup, slew and hold.
+and hold, relieve the block where the first route left most of its violations, route the lane
+again and swap Vt once more for setup, slew and hold.
 
 The latest full `signoff run` is route-5e, on the RTL of e6b2887, not on the current RTL. It ends
 in `SIGNOFF OPEN`: 25 checks pass, none fails, and slack (setup -4.6 ps at one endpoint, hold
 -6.7 ps at FF at three), clocks and electrical stay open (see `runs/route-5e.rst`).
 `runs/signoff.csv` holds its figures, and the open items stand in `signoff/pending`.
 
-The current RTL has no finished physical run yet. route-7 stalled in its second detailed route
-(`runs/route-7.rst`). Its placement turned out to have no padding in the global placer, which
-reads only its own `-pad` options, so the write side packed to 18.7 pins per um2 in 10 um windows.
-The flow of 7222b71 pads every cell in the global placer again (15.3 pins per um2 at most, as in
-route-5) and gives the enables of split clock gates buffer trees. route-8 runs that flow on
-7d87fcb: its first route ended with 379 violations after eight rounds (route-7: 5,609), and its
-second route followed route-5's counts for six rounds, then slowed; it was still running, at 192
-violations after round 15, nearly all in x 140 to 160 um, y 60 to 100 um, when this status was
-written (`runs/route-8.rst`). Setup misses by about 300 ps before repair, on the segment stage's
-list-gate enable, a ready chain that spans the lane; the repair stage's SLVT swap took it to
--127.4 ps on the first route's extracted wires. From 1c7a89a the segment stage keeps its
-end-of-beat flag in a register, set a sub-beat ahead, so that the tab, list and held-beat gate
-enables and `s_ready` no longer wait for the iterator. No cycle of the stage changes (a k-induction
-proof in `make formal`), and no flow stage has run on that RTL yet (`runs/function.rst`).
+Neither later RTL has a finished physical run yet. On 7d87fcb every placement missed setup by
+about 300 ps on the segment stage's list-gate enable, a ready chain that spans the lane, and the
+second detailed route spends tens of rounds on one block of a wide write-side mux above banks 5
+and 6 (`runs/route-8.rst`). Padding that block's cells and routing the lane globally afresh
+(route-11) kept the router on route-8's counts, 173 violations after round 14, but did not clear
+the block; route-11 was still routing when this status was written (`runs/route-9.rst`). On
+1f86d2e the gate enables no longer wait for the iterator: the flow's placement (place-10) reads
+-71.4 ps of setup at SS against -262.3 ps on 7d87fcb, and its global route -166.5 ps against
+-298.6 ps, with no overflow and +9.6 ps of hold at FF. Its route (route-12) was in its first detailed route
+when this was written.
 
 ## Throughput fix after the first freeze
 
@@ -49,11 +47,10 @@ coverage and mutants pass with the same figures as before (`runs/function.rst`).
 
 ## RTL freeze and outline
 
-The RTL was frozen at commit e6b2887 and again, after the T1 fix, at 7d87fcb. The synthesis of
-e6b2887 gave 60,358 cells and 13,851 flops, that of 7d87fcb 62,087 cells and 14,161 flops. The
-registered end-of-beat flag of 1c7a89a and 1f86d2e changes the RTL after that freeze, for timing
-only; its synthesis gave 62,121 cells and 14,162 flops. The
-outline computed from the first (cells and macros at 47% of the core, about 4:1) is fixed in
+The RTL was frozen at commit e6b2887, again after the T1 fix at 7d87fcb, and last at 1f86d2e,
+after the registered end-of-beat flag that route-8's worst path called for. The synthesis of
+e6b2887 gave 60,358 cells and 13,851 flops, that of 7d87fcb 62,087 cells and 14,161 flops, and
+that of 1f86d2e 62,121 cells and 14,162 flops. The outline computed from the first (cells and macros at 47% of the core, about 4:1) is fixed in
 `flow/flow.mk` for every later run:
 
 | | Width (um) | Height (um) | Area (um2) |
@@ -65,7 +62,7 @@ outline computed from the first (cells and macros at 47% of the core, about 4:1)
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | -210.0 ps, TNS -108.5 ns after extraction (route-2); -4.6 ps at 1 endpoint after repair on extracted wires and the Vt stage (`signoff run`) | route-2, e6b2887, scripts ecccdaf; route-5e, e6b2887, route-5's metal, Vt stage of b066b48 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | -210.0 ps, TNS -108.5 ns after extraction (route-2); -4.6 ps at 1 endpoint after repair on extracted wires and the Vt stage (`signoff run`); on the frozen RTL -71.4 ps at placement and -166.5 ps, TNS -87.3 ns at global route, no routed figure yet | route-2, e6b2887, scripts ecccdaf; route-5e, e6b2887, route-5's metal, Vt stage of b066b48; place-10 and route-12, 1f86d2e, scripts 053e791 |
 | Control clock | 500 MHz, derived 2:1 | met; trees +1.5 ps (SS) and -7.2 ps (FF) apart at the crossing registers after extraction, within the 10 ps target (`scripts/clock_balance_check.tcl`) | route-5, e6b2887, scripts 412ef89 |
 | Hold | 8 ps at FF | +17.2 ps at SS and +3.5 ps at TT; -6.7 ps at FF in func and shift (3 endpoints, TNS -12.0 ps) (`signoff run`). The flow's final report now reads the RVT views and equals sign-off (6bc5ab6); it had read +2.9 ps on route-5b where sign-off read -9.6 ps | route-5e, e6b2887, route-5's metal, Vt stage of b066b48 |
 | Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles on the workload, which has no dot segments (`bench_uri_cycles`); 18 cycles when most beats end a written segment and then `..` (`scripts/dot_throughput.sh`, design review T1; 35 on the RTL of e6b2887) | signoff bench and dotload, 7d87fcb and 1f86d2e |
@@ -85,7 +82,8 @@ pipeline's ready chain, and nothing was cut to reach the plan's figure.
 The physical figures in this table are those of the RTL of e6b2887 wherever the row names that
 commit. On the RTL of 7d87fcb, route-7 read -284.1 ps of setup at SS and -11.6 ps of hold at FF
 after its first route, before the repair stage, and did not finish; route-8 read -307.8 ps and
--15.7 ps there and had not finished its second route when this was written.
+-15.7 ps there and did not finish its second route, nor did route-9 to route-11. On the RTL of
+1f86d2e, place-10 and route-12 read -71.4 ps at placement and -166.5 ps at global route.
 
 Figures that involve the SRAM macros rest on their typical-only timing views and are estimates.
 
@@ -111,9 +109,9 @@ in full and then the project's own checks (`scripts/project_checks.sh`): the sca
 four-state reset simulations on the final netlist, the floorplan and routing-layer check, the Vt
 mix, the clock balance, the read-out latency on every bank and the throughput with dot segments.
 It takes hours and runs outside CI. The throughput check passed on 7d87fcb (18 cycles); the checks
-on the final netlist have not run on that RTL, since neither route-7 nor route-8 has finished. Give `THREADS=14` to
-repeat the recorded runs exactly: route-7 and route-8 ran at 14 threads, and its placement came out the same
-at 4 and at 14.
+on the final netlist have not run on that RTL, since neither route-7 nor route-8 has finished. Give the run's thread count to
+repeat a recorded run exactly: route-7 and route-8 ran at 14 threads, route-9 and route-10 at 7, route-11 at 8,
+and place-10 and route-12 at 6.
 `make handoff` writes the GDS, LEF abstract, Liberty views, netlist, SPEF and SDC into
 `build/urc_lane/handoff/`, one OpenROAD session a corner. Its script, run by hand on route-5b's
 final database, read setup -24.7 ps in the slow view and hold -9.6 ps in the fast view, as
