@@ -62,7 +62,7 @@ its counts do not repeat route-8's 14-thread run exactly.
    * - route-11
      - padding, ``HOT_PAD`` 2
      - afresh for the whole lane (e2dc0ca)
-     - 46,046, 18,322, 17,507, 3,972, 1,876, 1,266; 330 after round 10, 173 after round 14
+     - 46,046, 18,322, 17,507, 3,972, 1,876, 1,266; 330 after round 10, 165 after round 15; stopped in round 16
 
 route-9 and route-10 began far behind route-8. The incremental global router lays the nets of
 moved cells around the first route's wires, which are still in place at that point, and their
@@ -77,7 +77,7 @@ whenever it moved the hot block:
     Total          7088218       1712478           24.16%             0 /  0 /  0
 
 route-11 then followed route-8's counts, a little below them from round 12 on (rounds 6 to 14:
-830, 687, 585, 522, 330, 302, 202, 187 and 173; route-8 had 200 after round 14). Padding alone did
+830, 687, 585, 522, 330, 302, 202, 187, 173 and 165; route-8 had 192 after round 15). Padding alone did
 not clear the block. After round 10, 138 of route-11's 345 markers lay in x 150 to 160 um, y 70
 to 80 um (route-8: 199 of 296), and 113 in the window west of it above (route-8: none there).
 The block's difficulty comes with the mux's nets, which the padding does not change.
@@ -119,21 +119,26 @@ register to the read-out's head register, through 27 cells of which four are buf
 
 route-12 continues place-10 with the same scripts. Its global route ended without overflow,
 with setup at -166.5 ps (TNS -87.3 ns) and hold at +9.6 ps at FF, against route-8's -298.6 ps
-(TNS -228.2 ns) and -10.5 ps. Its first route read 38,560, 12,999 and 10,682 violations in its
-first three rounds.
+(TNS -228.2 ns) and -10.5 ps. Its first route ended with 25 violations after its eight rounds
+(38,560, 12,999, 10,682, 1,211, 499, 161, 99, 33, then 25), against 379 for route-8. None of
+them lies in the mux block above banks 5 and 6: 19 are in x 80 to 90 um, y 70 to 90 um. With no
+10 um window at 20 markers, the repair stage finds no hot block and pads nothing, so route-12's
+repair stage runs as route-8's did. It runs at 14 threads.
 
 State at this record
 --------------------
 
-route-11 was in round 15 of its second route, and route-12 in round 3 of its first route, when
-this record was landed. Neither has a repaired, streamed database or a sign-off run. route-11's
-database would carry the RTL of 7d87fcb, whose setup misses by about 130 ps after the SLVT swap.
+route-11 was stopped in round 16 of its second route, at 165 violations, so that route-12 could
+have the machine. Its RTL of 7d87fcb is superseded, and its setup missed by about 130 ps after the
+SLVT swap. route-12 was in its repair stage when this record was landed, so it has no second
+route, streamed database or sign-off run yet.
 
 What limits it
 --------------
 
-- **Routing:** the write-side mux above banks 5 and 6 takes the second route tens of rounds
-  whether its cells are padded or not. Moving the mux's logic or the bank pair apart in the
+- **Routing:** on 7d87fcb the write-side mux above banks 5 and 6 took the second route tens of
+  rounds whether its cells were padded or not. On 1f86d2e the first route left none there, and
+  whether its second route stalls is not known yet. Moving the mux's logic or the bank pair apart in the
   floorplan, or giving its select nets a buffer per row, are the changes not yet tried.
 - **Setup:** on 1f86d2e the worst path runs from the rotate stage's lane register to the
   read-out's head register, as at placement (``u_readout.head_uri[12]``, -166.5 ps at global

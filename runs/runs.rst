@@ -410,21 +410,21 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - :doc:`route-9`
    * - route-11
      - 7d87fcb RTL, route-8's first route, scripts of e2dc0ca, THREADS=8, ``HOT_PAD`` 2
-     - hot block padded, fresh global route of the whole lane; second route at 173 violations after round 14, still running when landed
+     - hot block padded, fresh global route of the whole lane; second route stopped in round 16 at 165 violations after round 15
      - -127.4 (same)
      - -32,112.7 (same)
      -
      - 0
-     - 173 (round 14)
+     - 165 (round 15, stopped)
      -
      - :doc:`route-9`
    * - place-10, route-12
      - 1f86d2e RTL, scripts of 053e791, THREADS=6, from an empty folder
-     - registered end-of-beat flag; global route without overflow; first route running when landed
+     - registered end-of-beat flag; global route without overflow; first route 25 violations after 8 rounds; repair stage running at 14 threads when landed
      - -71.4 (placement); -134.6 (clock tree); -166.5 (global route)
      - -23,506.3 (placement); -64,064.7 (clock tree); -87,274.7 (global route)
      - -14.2 (placement); +0.2 (clock tree); +9.6 (global route)
      - 0
-     - not finished
+     - 25 (first route)
      -
      - :doc:`route-9`

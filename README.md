@@ -30,11 +30,12 @@ Neither later RTL has a finished physical run yet. On 7d87fcb every placement mi
 about 300 ps on the segment stage's list-gate enable, a ready chain that spans the lane, and the
 second detailed route spends tens of rounds on one block of a wide write-side mux above banks 5
 and 6 (`runs/route-8.rst`). Padding that block's cells and routing the lane globally afresh
-(route-11) kept the router on route-8's counts, 173 violations after round 14, but did not clear
-the block; route-11 was still routing when this status was written (`runs/route-9.rst`). On
+(route-11) kept the router on route-8's counts, 165 violations after round 15, but did not clear
+the block; route-11 was stopped in round 16 to give the machine to route-12 (`runs/route-9.rst`). On
 1f86d2e the gate enables no longer wait for the iterator: the flow's placement (place-10) reads
 -71.4 ps of setup at SS against -262.3 ps on 7d87fcb, and its global route -166.5 ps against
--298.6 ps, with no overflow and +9.6 ps of hold at FF. Its route (route-12) was in its first detailed route
+-298.6 ps, with no overflow and +9.6 ps of hold at FF. Its first detailed route (route-12) ended
+with 25 violations after eight rounds, against 379 for route-8, and its repair stage was running
 when this was written.
 
 ## Throughput fix after the first freeze
@@ -111,7 +112,7 @@ mix, the clock balance, the read-out latency on every bank and the throughput wi
 It takes hours and runs outside CI. The throughput check passed on 7d87fcb (18 cycles); the checks
 on the final netlist have not run on that RTL, since neither route-7 nor route-8 has finished. Give the run's thread count to
 repeat a recorded run exactly: route-7 and route-8 ran at 14 threads, route-9 and route-10 at 7, route-11 at 8,
-and place-10 and route-12 at 6.
+and place-10 and route-12 at 6 up to the first route and at 14 from the repair stage on.
 `make handoff` writes the GDS, LEF abstract, Liberty views, netlist, SPEF and SDC into
 `build/urc_lane/handoff/`, one OpenROAD session a corner. Its script, run by hand on route-5b's
 final database, read setup -24.7 ps in the slow view and hold -9.6 ps in the fast view, as
