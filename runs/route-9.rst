@@ -123,15 +123,26 @@ with setup at -166.5 ps (TNS -87.3 ns) and hold at +9.6 ps at FF, against route-
 (38,560, 12,999, 10,682, 1,211, 499, 161, 99, 33, then 25), against 379 for route-8. None of
 them lies in the mux block above banks 5 and 6: 19 are in x 80 to 90 um, y 70 to 90 um. With no
 10 um window at 20 markers, the repair stage finds no hot block and pads nothing, so route-12's
-repair stage runs as route-8's did. It runs at 14 threads.
+repair stage runs as route-8's did. It runs at 14 threads:
+
+::
+
+    5_4_eco_routed setup at slow: WNS -156.8 ps, TNS -84445.4 ps
+    5_4_eco_routed hold at fast: WNS -35.2 ps, TNS -162.2 ps
+    vt swap pass 8: 16 failing endpoints, 4 cells swapped, WNS -15.7 ps, TNS -68.0 ps
+    vt swap: 3921 cells swapped, SLVT 3933 of 85012 cells (4.6%)
+    [INFO RSZ-0032] Inserted 752 hold buffers.
+
+On the first route's extracted wires the SLVT swap takes setup from -156.8 to -15.7 ps, with
+3,921 cells swapped. On 7d87fcb the same swap stopped at -127.4 ps with 6,535.
 
 State at this record
 --------------------
 
 route-11 was stopped in round 16 of its second route, at 165 violations, so that route-12 could
 have the machine. Its RTL of 7d87fcb is superseded, and its setup missed by about 130 ps after the
-SLVT swap. route-12 was in its repair stage when this record was landed, so it has no second
-route, streamed database or sign-off run yet.
+SLVT swap. route-12 was in round 0 of its second route when this record was landed, so it has no
+streamed database or sign-off run yet.
 
 What limits it
 --------------

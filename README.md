@@ -35,8 +35,9 @@ the block; route-11 was stopped in round 16 to give the machine to route-12 (`ru
 1f86d2e the gate enables no longer wait for the iterator: the flow's placement (place-10) reads
 -71.4 ps of setup at SS against -262.3 ps on 7d87fcb, and its global route -166.5 ps against
 -298.6 ps, with no overflow and +9.6 ps of hold at FF. Its first detailed route (route-12) ended
-with 25 violations after eight rounds, against 379 for route-8, and its repair stage was running
-when this was written.
+with 25 violations after eight rounds, against 379 for route-8. Its repair stage's SLVT swap took
+setup on the extracted wires to -15.7 ps (TNS -68.0 ps, 4.6% SLVT), and its second route was
+running when this was written.
 
 ## Throughput fix after the first freeze
 
@@ -63,7 +64,7 @@ that of 1f86d2e 62,121 cells and 14,162 flops. The outline computed from the fir
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | -210.0 ps, TNS -108.5 ns after extraction (route-2); -4.6 ps at 1 endpoint after repair on extracted wires and the Vt stage (`signoff run`); on the frozen RTL -71.4 ps at placement and -166.5 ps, TNS -87.3 ns at global route, no routed figure yet | route-2, e6b2887, scripts ecccdaf; route-5e, e6b2887, route-5's metal, Vt stage of b066b48; place-10 and route-12, 1f86d2e, scripts 053e791 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | -210.0 ps, TNS -108.5 ns after extraction (route-2); -4.6 ps at 1 endpoint after repair on extracted wires and the Vt stage (`signoff run`); on the frozen RTL -71.4 ps at placement, -166.5 ps (TNS -87.3 ns) at global route and -15.7 ps (TNS -68.0 ps) after the repair stage's SLVT swap on the first route's extracted wires, no sign-off figure yet | route-2, e6b2887, scripts ecccdaf; route-5e, e6b2887, route-5's metal, Vt stage of b066b48; place-10 and route-12, 1f86d2e, scripts 053e791 |
 | Control clock | 500 MHz, derived 2:1 | met; trees +1.5 ps (SS) and -7.2 ps (FF) apart at the crossing registers after extraction, within the 10 ps target (`scripts/clock_balance_check.tcl`) | route-5, e6b2887, scripts 412ef89 |
 | Hold | 8 ps at FF | +17.2 ps at SS and +3.5 ps at TT; -6.7 ps at FF in func and shift (3 endpoints, TNS -12.0 ps) (`signoff run`). The flow's final report now reads the RVT views and equals sign-off (6bc5ab6); it had read +2.9 ps on route-5b where sign-off read -9.6 ps | route-5e, e6b2887, route-5's metal, Vt stage of b066b48 |
 | Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles on the workload, which has no dot segments (`bench_uri_cycles`); 18 cycles when most beats end a written segment and then `..` (`scripts/dot_throughput.sh`, design review T1; 35 on the RTL of e6b2887) | signoff bench and dotload, 7d87fcb and 1f86d2e |
