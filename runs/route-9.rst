@@ -141,8 +141,9 @@ State at this record
 
 route-11 was stopped in round 16 of its second route, at 165 violations, so that route-12 could
 have the machine. Its RTL of 7d87fcb is superseded, and its setup missed by about 130 ps after the
-SLVT swap. route-12 was in round 0 of its second route when this record was landed, so it has no
-streamed database or sign-off run yet.
+SLVT swap. route-12's second route read 40,224 and 12,795 violations in its first two rounds (route-8:
+58,638 and 19,394), and was in round 2 when this record was landed, so it has no streamed
+database or sign-off run yet.
 
 What limits it
 --------------

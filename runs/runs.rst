@@ -420,7 +420,7 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - :doc:`route-9`
    * - place-10, route-12
      - 1f86d2e RTL, scripts of 053e791, THREADS=6, from an empty folder
-     - registered end-of-beat flag; global route without overflow; first route 25 violations after 8 rounds; repair stage at 14 threads, -15.7 ps after its SLVT swap; second route running when landed
+     - registered end-of-beat flag; global route without overflow; first route 25 violations after 8 rounds; repair stage at 14 threads, -15.7 ps after its SLVT swap; second route at 12,795 violations after round 1 (route-8: 19,394), running when landed
      - -71.4 (placement); -134.6 (clock tree); -166.5 (global route); -156.8 (after the first route); -15.7 (repair stage, after the SLVT swap)
      - -23,506.3 (placement); -64,064.7 (clock tree); -87,274.7 (global route); -84,445.4 (after the first route); -68.0 (after the SLVT swap)
      - -14.2 (placement); +0.2 (clock tree); +9.6 (global route); -35.2 (after the first route)
