@@ -10,6 +10,26 @@ set_platform_rc
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
+# Rename the instances that share a net's name
+# Verilog gives nets and instances one namespace. The enable trees of the placement stage named each buffer and its
+# output net alike, so the netlist of route-12 failed to compile in Icarus, Verilator and Yosys ("has already been
+# declared"). Only names change here: no cell, pin or wire does.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] eq "NULL"} continue
+    set new ${name}_cell
+    for {set k 1} {[$block findInst $new] ne "NULL" || [$block findNet $new] ne "NULL"} {incr k} {
+        set new ${name}_cell$k
+    }
+    if {![$inst rename $new]} {
+        error "could not rename instance $name"
+    }
+    incr renamed
+}
+puts "Renamed $renamed instances that shared a net's name"
+
 # Check placement and supplies
 check_placement -verbose
 global_connect

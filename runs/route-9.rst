@@ -38,7 +38,10 @@ The repair stage (29bf321) takes the hot windows and, before the second route, e
 logic cells around them apart (``HOT_STRETCH``: offsets from the markers' centre grow by up to
 80%; 9,429 cells moved, at most 4.7 um) or pads the logic cells within 5 um of them by two sites a
 side for the detailed placer (``HOT_PAD``: 4,052 cells). Every run here is at 7 or 8 threads, so
-its counts do not repeat route-8's 14-thread run exactly.
+its counts do not repeat route-8's 14-thread run exactly. The counts are the router's own
+end-of-round figures (``DRT-0199 Number of violations``); the figures for route-9 to route-11 first
+landed here were the ``Completing 100%`` lines, which are read before the round's last check and
+came out lower.
 
 .. list-table::
    :header-rows: 1
@@ -54,15 +57,15 @@ its counts do not repeat route-8's 14-thread run exactly.
    * - route-9
      - spread, ``HOT_STRETCH`` 0.8
      - incremental, 16,233 nets
-     - 113,185; stopped in round 1
+     - 123,273; stopped in round 1
    * - route-10
      - padding, ``HOT_PAD`` 2
      - incremental, 8,471 nets
-     - 63,150, 33,913, 32,884, 20,868; stopped in round 4
+     - 73,782, 34,867, 33,671, 20,917; stopped in round 4
    * - route-11
      - padding, ``HOT_PAD`` 2
      - afresh for the whole lane (e2dc0ca)
-     - 46,046, 18,322, 17,507, 3,972, 1,876, 1,266; 330 after round 10, 165 after round 15; stopped in round 16
+     - 56,383, 19,236, 18,301, 4,052, 1,876, 1,266; 345 after round 10, 165 after round 15; stopped in round 16
 
 route-9 and route-10 began far behind route-8. The incremental global router lays the nets of
 moved cells around the first route's wires, which are still in place at that point, and their
@@ -77,7 +80,7 @@ whenever it moved the hot block:
     Total          7088218       1712478           24.16%             0 /  0 /  0
 
 route-11 then followed route-8's counts, a little below them from round 12 on (rounds 6 to 14:
-830, 687, 585, 522, 330, 302, 202, 187, 173 and 165; route-8 had 192 after round 15). Padding alone did
+834, 687, 585, 522, 345, 302, 202, 187, 194 and 165; route-8 had 192 after round 15). Padding alone did
 not clear the block. After round 10, 138 of route-11's 345 markers lay in x 150 to 160 um, y 70
 to 80 um (route-8: 199 of 296), and 113 in the window west of it above (route-8: none there).
 The block's difficulty comes with the mux's nets, which the padding does not change.
@@ -120,7 +123,7 @@ register to the read-out's head register, through 27 cells of which four are buf
 route-12 continues place-10 with the same scripts. Its global route ended without overflow,
 with setup at -166.5 ps (TNS -87.3 ns) and hold at +9.6 ps at FF, against route-8's -298.6 ps
 (TNS -228.2 ns) and -10.5 ps. Its first route ended with 25 violations after its eight rounds
-(38,560, 12,999, 10,682, 1,211, 499, 161, 99, 33, then 25), against 379 for route-8. None of
+(48,350, 13,953, 11,335, 1,252, 500, 161, 99, 33, then 25), against 379 for route-8. None of
 them lies in the mux block above banks 5 and 6: 19 are in x 80 to 90 um, y 70 to 90 um. With no
 10 um window at 20 markers, the repair stage finds no hot block and pads nothing, so route-12's
 repair stage runs as route-8's did. It runs at 14 threads:
@@ -141,9 +144,9 @@ State at this record
 
 route-11 was stopped in round 16 of its second route, at 165 violations, so that route-12 could
 have the machine. Its RTL of 7d87fcb is superseded, and its setup missed by about 130 ps after the
-SLVT swap. route-12's second route read 40,224 and 12,795 violations in its first two rounds (route-8:
-58,638 and 19,394), and was in round 2 when this record was landed, so it has no streamed
-database or sign-off run yet.
+SLVT swap. route-12's second route read 49,968 and 13,821 violations in its first two rounds (route-8:
+58,638 and 19,394), and was in round 2 when this record was first landed; it was run again from
+the repair stage in the next session (``runs/route-12.rst``).
 
 What limits it
 --------------

@@ -390,22 +390,22 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - :doc:`route-8`
    * - route-9
      - 7d87fcb RTL, route-8's first route, scripts of 29bf321, THREADS=7
-     - hot block spread (``HOT_STRETCH`` 0.8), incremental global route of 16,233 nets; second route stopped in round 1 after 113,185 violations in round 0
+     - hot block spread (``HOT_STRETCH`` 0.8), incremental global route of 16,233 nets; second route stopped in round 1 after 123,273 violations in round 0
      - -127.4 (repair stage, after the SLVT swap)
      - -32,112.7 (same)
      -
      - 0
-     - 113,185 (round 0, stopped)
+     - 123,273 (round 0, stopped)
      -
      - :doc:`route-9`
    * - route-10
      - 7d87fcb RTL, route-8's first route, scripts of 29bf321, THREADS=7, ``HOT_PAD`` 2
-     - hot block padded, incremental global route of 8,471 nets; second route stopped in round 4 after 20,868 violations in round 3
+     - hot block padded, incremental global route of 8,471 nets; second route stopped in round 4 after 20,917 violations in round 3
      - -127.4 (same)
      - -32,112.7 (same)
      -
      - 0
-     - 20,868 (round 3, stopped)
+     - 20,917 (round 3, stopped)
      -
      - :doc:`route-9`
    * - route-11
@@ -420,7 +420,7 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - :doc:`route-9`
    * - place-10, route-12
      - 1f86d2e RTL, scripts of 053e791, THREADS=6, from an empty folder
-     - registered end-of-beat flag; global route without overflow; first route 25 violations after 8 rounds; repair stage at 14 threads, -15.7 ps after its SLVT swap; second route at 12,795 violations after round 1 (route-8: 19,394), running when landed
+     - registered end-of-beat flag; global route without overflow; first route 25 violations after 8 rounds; repair stage at 14 threads, -15.7 ps after its SLVT swap; second route at 13,821 violations after round 1 (route-8: 19,394), running when landed
      - -71.4 (placement); -134.6 (clock tree); -166.5 (global route); -156.8 (after the first route); -15.7 (repair stage, after the SLVT swap)
      - -23,506.3 (placement); -64,064.7 (clock tree); -87,274.7 (global route); -84,445.4 (after the first route); -68.0 (after the SLVT swap)
      - -14.2 (placement); +0.2 (clock tree); +9.6 (global route); -35.2 (after the first route)
