@@ -105,6 +105,41 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] min] 1]]
     if {!$kept} break
 }
+# Slow the buffers between rst_n and its synchronizer's first stage for scan shift
+# In shift the tester drives rst_n on clk's mean arrival and the path is timed for hold, which the functional
+# constraints take out, so nothing above sees it. The synchronizer's clock comes late through a skew-balancing delay,
+# and route-12 missed hold there by 2.7 ps at FF in shift (`signoff run`). One Vt step on each buffer of the path
+# adds 7.0 ps at FF on route-12's wires; the path has 1 ns to spare for setup in func and 3 ns in shift.
+proc slow_port_buffers {port pin_name} {
+    set pin [get_pins $pin_name]
+    set swapped 0
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {![llength $drivers]} break
+        set inst [get_cells -of_objects [lindex $drivers 0]]
+        set master [get_property [get_lib_cells -of_objects $inst] name]
+        if {![regexp {^BUF} $master]} {
+            error "slow_port_buffers: [get_full_name $inst] ($master) on the path from $port is no buffer"
+        }
+        set slower [regsub {_SL$} $master _L]
+        if {$slower eq $master} {
+            set slower [regsub {_L$} $master _R]
+        }
+        if {$slower ne $master} {
+            replace_cell $inst [lindex [get_lib_cells $slower] 0]
+            puts "slow_port_buffers: [get_full_name $inst] $master to $slower"
+            incr swapped
+        }
+        set pin [get_pins -of_objects $inst -filter "direction == input"]
+    }
+    set nets [get_nets -of_objects $pin]
+    if {![llength [get_ports -quiet -of_objects $nets]] || [get_full_name [get_ports -of_objects $nets]] ne $port} {
+        error "slow_port_buffers: the buffer chain from $pin_name does not reach $port"
+    }
+    return $swapped
+}
+slow_port_buffers rst_n {u_clk_reset.stage1$_DFF_P_/D}
+
 lassign [vt_counts] cells slvt
 puts [format "vt pass: SLVT %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 report_stage_timing 5_5_vt

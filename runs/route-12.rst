@@ -1,0 +1,145 @@
+route-12: the registered end-of-beat flag to GDS, and full sign-off
+===================================================================
+
+route-12 continues place-10 (``runs/route-9.rst``) on the RTL of 1f86d2e, the frozen RTL. Its
+stages up to the first detailed route ran at 6 threads under the scripts of 053e791, its repair
+stage and everything after it at 14 threads from ``make gds BUILD_DIR=... THREADS=14`` under
+27e0a61, which differ from 053e791 only in the repair stage's hot-block relief (not triggered
+here) and in records. The repair stage ran twice: the first run was stopped in round 2 of its
+second route when its session ended, and the second repeated its counts exactly.
+
+Second detailed route
+---------------------
+
+The router's end-of-round counts (``DRT-0199``):
+
+::
+
+    49968  13821  11575  1256  370  238  84  35  19  18  14  14  0      (route-12, rounds 0 to 12)
+    58638  19394  18217  3558 1862 1116 776 676 476  434 296 323 232 ... 192 after round 15 (route-8)
+    [INFO DRT-0267] cpu time = 06:07:54, elapsed time = 00:35:01, memory = 18163.53 (MB), peak = 22059.10 (MB)
+    5_4_eco DRC markers: 0
+    5_4_eco utilization: 54.3% (88621 cells, 13276 um2, macros 12968 um2, core 48351 um2)
+
+The lane routed clean in 13 rounds and 35 minutes, against route-5's 33 rounds. With the ready
+chain gone, placement no longer packs the segment stage's enable logic as tightly, and the first
+route already left only 25 violations, none in the write-side mux above banks 5 and 6 where
+route-8 and route-11 stalled.
+
+Vt stage
+--------
+
+::
+
+    5_5_vt_before setup at slow: WNS -0.5 ps, TNS -0.5 ps
+    5_5_vt_before hold at fast: WNS 2.7 ps, TNS 0.0 ps
+    flop swap pass 1: 0 flops to SLVT, setup WNS 0.0 ps
+    vt pass: SLVT 3953 of 88621 cells (4.5%)
+    6_final setup at slow: WNS 0.0 ps, TNS 0.0 ps
+    6_final hold at fast: WNS 2.7 ps, TNS 0.0 ps
+    6_final electrical violations: 30
+
+The repair stage's sizing, buffering and 752 hold buffers took setup from -15.7 ps after its SLVT
+swap to -0.5 ps on the second route's wires, and the Vt stage's first SLVT swap closed it.
+
+Names that every netlist reader refused
+---------------------------------------
+
+The first ``signoff run`` on this database ended in errors at rtl, structure, crossings, equiv,
+power, ir and gatesim, and failed parasitics; the project's scan shift, four-state and read-out
+checks failed to compile the netlist:
+
+::
+
+    ERROR: Cannot add cell `\u_context.u_park_gate.enable_entree1_1' because a signal with the
+    same name was already created at .../layout/final.v:71934.7-71934.46!
+    fail SS: 372 of 90166 loaded nets have no or partial parasitics (unrouted or open?):
+    u_context.u_park_gate.enable_entree1_1, ...
+
+The enable trees that the placement stage builds (``flow/clock_gate_split.tcl``, first in
+route-8's scripts) give each buffer and its output net one name, and Verilog holds nets and
+instances in one namespace; route-5e's scripts had no enable trees. The final stage now renames
+every instance that shares a net's name (815883d: ``Renamed 372 instances that shared a net's
+name``) before it writes the database, DEF and netlist. Only names change. The tree builder
+itself still names both alike; changing it would rebuild the lane from placement.
+
+Sign-off of route-12
+--------------------
+
+``signoff run signoff/urc_lane.toml -j 10 --record`` on the renamed database (815883d):
+
+::
+
+    SIGNOFF OPEN urc_lane (not signed off): 25 passed; open: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail hold/shift/FF: -0.002701 ns (at least 0), rst_n to u_clk_reset.stage1$_DFF_P_/D
+    fail slew/func/TT: 112.06 ps (at most 60), u_clk_reset.stage1$_DFF_P_/CLK; 2 of 14162 pins over
+    fail slew/func/FF: 30 pins over; worst _67808_/C1 0.3562 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-5e (e6b2887)
+     - route-12 (1f86d2e)
+   * - Setup at SS, func
+     - -4.6 ps, 1 endpoint
+     - +0.03 ps (TT +202.2 ps, FF +304.5 ps)
+   * - Hold, func
+     - -6.7 ps at FF, 3 endpoints
+     - +2.7 ps at FF, +12.4 ps at TT, +23.3 ps at SS
+   * - Hold, shift
+     - -6.7 ps at FF
+     - -2.7 ps at FF and -0.3 ps at SS, one endpoint (``rst_n`` to the reset synchronizer)
+   * - Port-register spread
+     - 106.9 ps at SS, 30 of 572 over
+     - met at every corner (53.6 ps reported as ``port_skew_ns``)
+   * - Clock-pin slew at TT
+     - 68.9 ps, 8 pins over 60 ps
+     - 112.1 ps, 2 pins over (``u_clk_reset.stage1``, ``u_rotate.u_fetch_gate.u_icg``)
+   * - Signal slew over 320 ps
+     - 118, 123 and 137 pins at SS, TT and FF; worst 541.1 ps
+     - 13, 14 and 30 pins; worst 356.2 ps, all on four long-wire nets
+   * - Router violations, drc, lvs
+     - 0, pass, pass
+     - 0, pass, pass (drc on 108 of 540 windows, as the command draws them)
+   * - IR drop, power
+     - 2.1%, 147.6 mW
+     - 2.1%, 145.3 mW (SRAM power from Liberty only: an estimate)
+   * - Cells, cell area
+     - 89,654, 13,266.5 um2
+     - 88,621, 13,275.9 um2
+   * - Wire length
+     - 969,435 um
+     - 950,913 um
+
+The project's checks on the same database all pass: the scan shift through 8 chains (14,158
+flops), the four-state reset simulation, floorplan, SLVT at 4.5% (3,953 of 88,621 cells), clock
+balance (ctrl_clk against clk -0.4 ps at SS, -3.0 ps at FF), the read-out latency of 3 cycles on
+all 16 banks on the RTL and on the final netlist, and 18 cycles a URI with dot segments.
+
+Every figure that touches the SRAM macros rests on their typical-only views and is an estimate.
+
+The reset path in shift
+-----------------------
+
+In shift the tester drives ``rst_n`` on ``clk``'s mean arrival, and the path to the reset
+synchronizer's first stage is timed for hold; the functional constraints take it out of hold, so
+no repair in the flow saw it. Its capture clock comes late, through a skew-balancing delay buffer
+and a long ``max_length`` wire (361 ps at FF, against a reference register at 307 ps):
+
+::
+
+    0.3070 v input external delay
+    0.3222 v wire2378/Y (BUFx10_ASAP7_75t_L)
+    0.3478 v place14202/Y (BUFx3_ASAP7_75t_L)
+    0.3830 v u_clk_reset.stage1$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L)
+    0.3857   data required time
+   -0.0027   slack (VIOLATED)
+
+The Vt stage now takes the two buffers of that path one Vt step slower (``slow_port_buffers``:
+LVT to RVT, same footprint, no wire changed). On route-12's wires, in an OpenROAD session with
+the shift constraints read by hand, the data arrival at FF grew by 7.0 ps (slack from +33.8 to
++40.8 ps in that session, whose reference register differs from sign-off's). The path has 1 ns
+to spare for setup in func and 3 ns in shift. No ``signoff run`` has yet timed this change on
+route-12's database alone.
