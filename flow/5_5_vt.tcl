@@ -1,18 +1,22 @@
-# Metal-free Vt pass of urc_lane on its repaired wires
+# Metal-free Vt pass of urc_lane on its routed wires
+# It runs twice: on the repair stage's database (VT_INPUT 5_4_eco, VT_OUTPUT 5_5_vt) and on the patch stage's
+# (5_6_patch, 5_7_vt), each time on the extracted wires of its input.
 
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/eco.tcl
+set vt_input [expr {[info exists ::env(VT_INPUT)] ? $::env(VT_INPUT) : "5_4_eco"}]
+set vt_output [expr {[info exists ::env(VT_OUTPUT)] ? $::env(VT_OUTPUT) : "5_5_vt"}]
 read_rvt_views
-read_db $::env(BUILD_DIR)/5_4_eco.odb
+read_db $::env(BUILD_DIR)/$vt_input.odb
 set_platform_rc
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
-# Time both corners on the extracted wires of the repair stage
+# Time both corners on the extracted wires of the input
 # Routing the lane again moved setup by up to 60 ps on paths that met before it (route-3), and made short paths
 # faster than the repair saw (route-4: hold -20.6 ps at FF).
-read_routed_spef $::env(BUILD_DIR)/5_4_eco.spef
-report_stage_timing 5_5_vt_before
+read_routed_spef $::env(BUILD_DIR)/$vt_input.spef
+report_stage_timing ${vt_output}_before
 
 # Every swap below keeps the cell's footprint and pins, so the database needs no routing after it.
 # Swap the logic of failing setup paths to SLVT
@@ -142,5 +146,5 @@ slow_port_buffers rst_n {u_clk_reset.stage1$_DFF_P_/D}
 
 lassign [vt_counts] cells slvt
 puts [format "vt pass: SLVT %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
-report_stage_timing 5_5_vt
-write_db $::env(BUILD_DIR)/5_5_vt.odb
+report_stage_timing $vt_output
+write_db $::env(BUILD_DIR)/$vt_output.odb

@@ -64,7 +64,7 @@ PYTHON_EXE ?= python3
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth floorplan pdn place cts grt route eco vt patch final gds layout-png FORCE
+.PHONY: synth floorplan pdn place cts grt route eco vt patch vt2 final gds layout-png FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -76,6 +76,7 @@ route: $(BUILD_DIR)/5_3_route.odb
 eco: $(BUILD_DIR)/5_4_eco.odb
 vt: $(BUILD_DIR)/5_5_vt.odb
 patch: $(BUILD_DIR)/5_6_patch.odb
+vt2: $(BUILD_DIR)/5_7_vt.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 layout-png: $(BUILD_DIR)/layout.png
@@ -116,11 +117,16 @@ $(BUILD_DIR)/5_5_vt.stamp: $(BUILD_DIR)/5_4_eco.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/5_4_eco.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/5_5_vt.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILE),)
 
 $(BUILD_DIR)/5_6_patch.stamp: $(BUILD_DIR)/5_5_vt.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/5_5_vt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/5_6_patch.tcl $(SDC_FILE),)
+	$(call content_stamp,$(BUILD_DIR)/5_5_vt.odb $(BUILD_DIR)/5_4_eco.spef $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/5_6_patch.tcl $(SDC_FILE),)
 
-# The patch stage stays out of the chain: its routing stalled in the densest block of the core (route-5c, route-5d).
-$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_5_vt.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/5_5_vt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/6_final.tcl $(SDC_FILE),)
+$(BUILD_DIR)/5_7_vt.stamp: $(BUILD_DIR)/5_6_patch.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/5_6_patch.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/5_5_vt.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILE),)
+
+# The patch stage buffers slow clock sinks and splits slow signal nets on the routed database and routes the lane
+# again, and a second Vt pass follows on its wires (route-12p). An earlier patch stage, with repeaters, gate splits
+# and 57 slew buffers, stalled in the router (route-5c, route-5d).
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_7_vt.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/5_7_vt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/6_final.tcl $(SDC_FILE),)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	@mkdir -p $(BUILD_DIR)/tmp
@@ -157,6 +163,11 @@ $(BUILD_DIR)/5_5_vt.odb: $(BUILD_DIR)/5_5_vt.stamp
 
 $(BUILD_DIR)/5_6_patch.odb: $(BUILD_DIR)/5_6_patch.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/5_6_patch.log $(FLOW_DIR)/5_6_patch.tcl
+
+$(BUILD_DIR)/5_7_vt.odb: $(BUILD_DIR)/5_7_vt.stamp
+	EXTRACT_DB=$(BUILD_DIR)/5_6_patch.odb EXTRACT_SPEF=$(BUILD_DIR)/5_6_patch.spef \
+		$(OPENROAD) -log $(BUILD_DIR)/5_6_patch_extract.log $(FLOW_DIR)/extract.tcl
+	VT_INPUT=5_6_patch VT_OUTPUT=5_7_vt $(OPENROAD) -log $(BUILD_DIR)/5_7_vt.log $(FLOW_DIR)/5_5_vt.tcl
 
 # The final stage writes the DEF and netlist beside its database
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
