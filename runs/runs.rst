@@ -428,3 +428,13 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - 25 (first route)
      -
      - :doc:`route-9`
+   * - route-12 (finished)
+     - 1f86d2e RTL, scripts of 27e0a61 from the repair stage (THREADS=14), final stage of 815883d
+     - second route clean in 13 rounds; Vt stage; GDS; full sign-off ``SIGNOFF OPEN``, 25 passed; open: shift hold on ``rst_n`` (-2.7 ps at FF), 2 clock pins at 112 ps, 30 signal pins over 320 ps
+     - +0.03 (sign-off)
+     - 0 (sign-off)
+     - +2.7 (func FF); -2.7 (shift FF, 1 endpoint); +12.4 (func TT); +23.3 (func SS)
+     - 0
+     - 0
+     - 13,276
+     - :doc:`route-12`

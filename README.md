@@ -9,7 +9,7 @@ with anomaly flags. The lane is a long, narrow strip between the parser cluster 
 matcher array (south), implemented flat in ASAP7 at 1.0 GHz with 19 SRAM macros and about 58,000
 standard cells.
 
-![Routed lane of the frozen RTL after repair on extracted wires, run route-5 (e6b2887, scripts 412ef89)](runs/layout.png)
+![Routed lane of the frozen RTL, run route-12 (1f86d2e, scripts 27e0a61, final stage 815883d)](runs/layout.png)
 
 **Status: not signed off.** The RTL was frozen at e6b2887, changed after that freeze to fix a
 throughput miss (design review row T1, 7d87fcb) and then to register the segment stage's
@@ -18,26 +18,25 @@ one computed at the first freeze. The flow runs from synthesis to GDS at full si
 scan, clock gates split into clones of eight registers on ICGx4, SRAMs clocked from the register
 tree, and repair stages on the extracted wires of the routed lane: they swap failing logic to
 SLVT, move late port registers up the clock tree or onto a nearby clock net, repair slew, setup
-and hold, relieve the block where the first route left most of its violations, route the lane
-again and swap Vt once more for setup, slew and hold.
+and hold, route the lane again, swap Vt for setup, slew and hold, and then patch slow clock sinks
+and slow signal nets on the routed lane before a last Vt pass.
 
-The latest full `signoff run` is route-5e, on the RTL of e6b2887, not on the current RTL. It ends
-in `SIGNOFF OPEN`: 25 checks pass, none fails, and slack (setup -4.6 ps at one endpoint, hold
--6.7 ps at FF at three), clocks and electrical stay open (see `runs/route-5e.rst`).
-`runs/signoff.csv` holds its figures, and the open items stand in `signoff/pending`.
+The latest full `signoff run` is route-12, on the frozen RTL of 1f86d2e (scripts of 27e0a61 and
+the final stage of 815883d). It ends in `SIGNOFF OPEN`: 25 checks pass, none fails, and three
+classes stay open with small figures (`runs/route-12.rst`):
 
-Neither later RTL has a finished physical run yet. On 7d87fcb every placement missed setup by
-about 300 ps on the segment stage's list-gate enable, a ready chain that spans the lane, and the
-second detailed route spends tens of rounds on one block of a wide write-side mux above banks 5
-and 6 (`runs/route-8.rst`). Padding that block's cells and routing the lane globally afresh
-(route-11) kept the router on route-8's counts, 165 violations after round 15, but did not clear
-the block; route-11 was stopped in round 16 to give the machine to route-12 (`runs/route-9.rst`). On
-1f86d2e the gate enables no longer wait for the iterator: the flow's placement (place-10) reads
--71.4 ps of setup at SS against -262.3 ps on 7d87fcb, and its global route -166.5 ps against
--298.6 ps, with no overflow and +9.6 ps of hold at FF. Its first detailed route (route-12) ended
-with 25 violations after eight rounds, against 379 for route-8. Its repair stage's SLVT swap took
-setup on the extracted wires to -15.7 ps (TNS -68.0 ps, 4.6% SLVT), and its second route was
-running when this was written.
+- **slack:** setup at SS is met by 0.03 ps, and hold in func is met at every corner (+2.7 ps at
+  FF); hold in shift misses by 2.7 ps at FF at one endpoint, `rst_n` into its reset synchronizer.
+- **clocks:** two clock pins reach 112 ps of slew at TT against 60 ps; the port-register spread
+  and the balance of the two trees are met.
+- **electrical:** 13, 14 and 30 signal pins at SS, TT and FF exceed 320 ps of slew, up to
+  356 ps, all on four long-wire nets.
+
+drc, lvs, ir, routing and every other check pass, and so do all of the project's own checks.
+`runs/signoff.csv` holds its figures, and the open items stand in `signoff/pending`. The Vt
+stage now slows the two buffers of the `rst_n` path, and the patch stage (route-12p) buffers
+the two slow clock sinks and splits the four slow nets; route-12p was running when this was
+written.
 
 ## Throughput fix after the first freeze
 
@@ -64,28 +63,26 @@ that of 1f86d2e 62,121 cells and 14,162 flops. The outline computed from the fir
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | -210.0 ps, TNS -108.5 ns after extraction (route-2); -4.6 ps at 1 endpoint after repair on extracted wires and the Vt stage (`signoff run`); on the frozen RTL -71.4 ps at placement, -166.5 ps (TNS -87.3 ns) at global route and -15.7 ps (TNS -68.0 ps) after the repair stage's SLVT swap on the first route's extracted wires, no sign-off figure yet | route-2, e6b2887, scripts ecccdaf; route-5e, e6b2887, route-5's metal, Vt stage of b066b48; place-10 and route-12, 1f86d2e, scripts 053e791 |
-| Control clock | 500 MHz, derived 2:1 | met; trees +1.5 ps (SS) and -7.2 ps (FF) apart at the crossing registers after extraction, within the 10 ps target (`scripts/clock_balance_check.tcl`) | route-5, e6b2887, scripts 412ef89 |
-| Hold | 8 ps at FF | +17.2 ps at SS and +3.5 ps at TT; -6.7 ps at FF in func and shift (3 endpoints, TNS -12.0 ps) (`signoff run`). The flow's final report now reads the RVT views and equals sign-off (6bc5ab6); it had read +2.9 ps on route-5b where sign-off read -9.6 ps | route-5e, e6b2887, route-5's metal, Vt stage of b066b48 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met by 0.03 ps at SS in func, TNS 0 (`signoff run`); +202.2 ps at TT and +304.5 ps at FF. Before the frozen RTL: -4.6 ps at 1 endpoint on e6b2887 (route-5e) | route-12, 1f86d2e, scripts 27e0a61, final stage 815883d; route-5e, e6b2887 |
+| Control clock | 500 MHz, derived 2:1 | met; trees -0.4 ps (SS) and -3.0 ps (FF) apart at the crossing registers on the final wires, within the 10 ps target (`scripts/clock_balance_check.tcl`) | route-12, 1f86d2e, scripts 27e0a61, final stage 815883d |
+| Hold | 8 ps at FF | func: +2.7 ps at FF, +12.4 ps at TT, +23.3 ps at SS; shift: -2.7 ps at FF and -0.3 ps at SS at one endpoint (`rst_n` into its reset synchronizer), met at TT (`signoff run`) | route-12, 1f86d2e, scripts 27e0a61, final stage 815883d |
 | Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles on the workload, which has no dot segments (`bench_uri_cycles`); 18 cycles when most beats end a written segment and then `..` (`scripts/dot_throughput.sh`, design review T1; 35 on the RTL of e6b2887) | signoff bench and dotload, 7d87fcb and 1f86d2e |
-| Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles on all 16 banks, 476 reads, on the RTL and the final netlist (`scripts/readout_latency.sh`) | route-5, e6b2887, scripts 412ef89 |
-| Cells | about 50,000, `EVENTS_PER_CYCLE` set within 2 to 6 to come nearest | 62,121 at 2 after synthesis of 1f86d2e (62,087 on 7d87fcb, 60,358 on e6b2887); 89,654 with scan, split gates, clock tree, hold cells and repair on e6b2887 | `make synth`, 1f86d2e; route-7, 7d87fcb; place-7, route-5, e6b2887 |
+| Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles on all 16 banks, 476 reads, on the RTL and the final netlist (`scripts/readout_latency.sh`) | route-12, 1f86d2e, scripts 27e0a61, final stage 815883d |
+| Cells | about 50,000, `EVENTS_PER_CYCLE` set within 2 to 6 to come nearest | 62,121 at 2 after synthesis of 1f86d2e (62,087 on 7d87fcb, 60,358 on e6b2887); 88,621 with scan, split gates, clock tree, hold cells and repair after routing | `make synth`, 1f86d2e; route-12, 1f86d2e, scripts 27e0a61, final stage 815883d |
 | Outline | about 4:1, 47%, fixed at RTL freeze | see above | place-7, e6b2887 |
-| Vt mix | SLVT at most 35% of cells | 6.4% (5,746 SLVT cells of 89,654; `scripts/vt_mix.py`) | route-5e, e6b2887, Vt stage of b066b48 |
-| Signal layers | M1 to M7, M8 and M9 power | global route on M2 to M7 (clocks on M4 to M7) without overflow; both detailed routes end with no violation (16 and 33 rounds); `signoff` drc and lvs pass | route-5, e6b2887, scripts 412ef89 |
-| Static IR drop | within 3% per rail | 2.1% in `signoff` ir (static, supplies over the M9 pins; SRAM power from Liberty only, an estimate) | route-5, e6b2887, scripts 412ef89 |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | pass; 99.6% and 99.4%; 96.7% of mutants, 100% of control mutants; the one mutant counted equivalent is proved so on valid data by k-induction (`make formal`, `runs/function.rst`) | route-4 `signoff run`, e6b2887; bench, coverage and mutants pass again in route-5, on 7d87fcb and on 1f86d2e |
-| Scan | full scan, 8 chains, never mixing clocks | 7 chains on `clk` and 1 on `ctrl_clk`; the shift simulation passes through all 8 chains (13,847 flops) on the final netlist | route-5, e6b2887, scripts 412ef89 |
+| Vt mix | SLVT at most 35% of cells | 4.5% (3,953 SLVT cells of 88,621; `scripts/vt_mix.py`) | route-12, 1f86d2e, scripts 27e0a61, final stage 815883d |
+| Signal layers | M1 to M7, M8 and M9 power | global route on M2 to M7 (clocks on M4 to M7) without overflow; the second detailed route ends with no violation after 13 rounds; `signoff` routing, drc and lvs pass | route-12, 1f86d2e, scripts 27e0a61, final stage 815883d |
+| Static IR drop | within 3% per rail | 2.1% in `signoff` ir (static, supplies over the M9 pins; SRAM power from Liberty only, an estimate) | route-12, 1f86d2e, scripts 27e0a61, final stage 815883d |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | pass; 99.6% and 99.4%; 96.7% of mutants, 100% of control mutants; the one mutant counted equivalent is proved so on valid data by k-induction (`make formal`, `runs/function.rst`) | route-4 `signoff run`, e6b2887; bench, coverage and mutants pass again in route-5, on 7d87fcb and in route-12's `signoff run` on 1f86d2e |
+| Scan | full scan, 8 chains, never mixing clocks | 7 chains on `clk` and 1 on `ctrl_clk`; the shift simulation passes through all 8 chains (14,158 flops) on the final netlist | route-12, 1f86d2e, scripts 27e0a61, final stage 815883d |
 
 The cell count is above the planned 50,000 at every setting of `EVENTS_PER_CYCLE`. The segment
 stage took about 20,000 cells to meet 1.0 GHz (see `runs/place-2.rst`), two skid buffers cut the
 pipeline's ready chain, and nothing was cut to reach the plan's figure.
 
-The physical figures in this table are those of the RTL of e6b2887 wherever the row names that
-commit. On the RTL of 7d87fcb, route-7 read -284.1 ps of setup at SS and -11.6 ps of hold at FF
-after its first route, before the repair stage, and did not finish; route-8 read -307.8 ps and
--15.7 ps there and did not finish its second route, nor did route-9 to route-11. On the RTL of
-1f86d2e, place-10 and route-12 read -71.4 ps at placement and -166.5 ps at global route.
+The physical figures in this table are those of route-12, on the frozen RTL, unless the row
+names another run. The runs on 7d87fcb (route-7 to route-11) did not finish their second detailed
+route; their records are in `runs/`.
 
 Figures that involve the SRAM macros rest on their typical-only timing views and are estimates.
 
@@ -110,20 +107,20 @@ the placed database, and the floorplan check.
 in full and then the project's own checks (`scripts/project_checks.sh`): the scan shift and the
 four-state reset simulations on the final netlist, the floorplan and routing-layer check, the Vt
 mix, the clock balance, the read-out latency on every bank and the throughput with dot segments.
-It takes hours and runs outside CI. The throughput check passed on 7d87fcb (18 cycles); the checks
-on the final netlist have not run on that RTL, since neither route-7 nor route-8 has finished. Give the run's thread count to
-repeat a recorded run exactly: route-7 and route-8 ran at 14 threads, route-9 and route-10 at 7, route-11 at 8,
-and place-10 and route-12 at 6 up to the first route and at 14 from the repair stage on.
+It takes hours and runs outside CI. On route-12's final database every one of these checks
+passed. Give the run's thread count to repeat a recorded run exactly: route-7 and route-8 ran at
+14 threads, route-9 and route-10 at 7, route-11 at 8, and place-10 and route-12 at 6 up to the
+first route and at 14 from the repair stage on.
 `make handoff` writes the GDS, LEF abstract, Liberty views, netlist, SPEF and SDC into
 `build/urc_lane/handoff/`, one OpenROAD session a corner. Its script, run by hand on route-5b's
 final database, read setup -24.7 ps in the slow view and hold -9.6 ps in the fast view, as
-sign-off does. `make patch` builds the patch stage (`flow/5_6_patch.tcl`), which is not part of
-the default flow because its routing did not converge (route-5c, route-5d).
+sign-off does. The patch stage (`flow/5_6_patch.tcl`) and the second Vt pass (`5_7_vt`) are part
+of the default flow from da788bb; an earlier patch stage, with repeaters and gate splits, did
+not converge in the router (route-5c, route-5d).
 
 | Command | What it does |
 |---|---|
-| `make synth floorplan pdn place cts grt route eco vt final gds` | the flow stages, each with a checkpoint in `build/urc_lane/` |
-| `make patch` | the patch stage on the Vt stage's database, outside the default flow |
+| `make synth floorplan pdn place cts grt route eco vt patch vt2 final gds` | the flow stages, each with a checkpoint in `build/urc_lane/` |
 | `make signoff` | the full rebuild, the sign-off command and the project's checks |
 | `make checks` | the project's checks on the current build |
 | `make handoff` | the hand-off views |
