@@ -143,3 +143,38 @@ the shift constraints read by hand, the data arrival at FF grew by 7.0 ps (slack
 +40.8 ps in that session, whose reference register differs from sign-off's). The path has 1 ns
 to spare for setup in func and 3 ns in shift. No ``signoff run`` has yet timed this change on
 route-12's database alone.
+
+route-12p: the patch stage on route-12's routed database
+--------------------------------------------------------
+
+The patch stage (``flow/5_6_patch.tcl``, rewritten for route-12's misses) reads the Vt stage's
+database and the repair stage's extracted wires, and:
+
+- puts a BUFx8 beside each register or clock-gate clock pin that reads over 90 ps at SS on a
+  buffer-driven tree net (the tree's own buffer inputs are left alone, since a buffer there moves
+  whole branches; a first draft that took them too would have put 21 buffers into the tree's
+  upper levels and was stopped before routing);
+- splits the far loads of signal nets whose worst load edge reads over 300 ps (``split_far_loads
+  300 12 15``, the repair stage's procedure);
+- swaps failing setup paths to SLVT and repairs hold with delay cells at a 2 ps margin.
+
+::
+
+    buffer_slow_clock_sinks: clknet_leaf_624_clk, 1 sinks up to 107.4 ps, buffer at (39.5, 18.2)
+    buffer_slow_clock_sinks: net15709, 1 sinks up to 114.4 ps, buffer at (180.3, 13.1)
+    split_far_loads: 4718 long nets examined, 4 split over 300.0 ps, 12 buffers inserted
+    5_6_patch_edited setup at slow: WNS 0.0 ps, TNS 0.0 ps
+    5_6_patch_edited hold at fast: WNS -9.8 ps, TNS -9.8 ps
+    5_6_patch_edited electrical violations: 0
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+
+The later clock at the synchronizer's first stage cost hold into its second stage (-9.8 ps), and
+one delay cell mended it. The figures after the edits read the new nets on placed estimates.
+
+The first try (4 threads, in a separate build folder) routed only the nets of the 15 new cells
+over everyone else's wires, as the patch stage of route-5c did. The router went from 502
+violations to 115, 94, 79 and then held at 77 for 57 rounds (46 shorts and 21 end-of-line
+keep-outs, between the split nets and wires that it left in place), and the stage stopped on its
+marker check. The stage now destroys every signal wire and routes the lane again from its global
+routes, as the repair stage does, and a second Vt pass (``5_7_vt``, the Vt stage's script on the
+patch stage's database and extracted wires) follows it before the final stage (da788bb).
