@@ -96,6 +96,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Delay rst_n ahead of its synchronizer for scan shift
+# The buffer beside the synchronizer's first stage clocks it about 20 ps later, and route-12p's first full sign-off
+# then read hold in shift at -24.0 ps at FF on rst_n into that stage (route-12: -2.7 ps). The functional constraints
+# take the path out of hold, so the hold repair below cannot see it. Two HB4xp67 cells add about 60 ps at FF and
+# 100 ps at SS, as on ctrl_rst_n in the repair stage; the path's bound in func is 1 ns.
+delay_pin_by {u_clk_reset.stage1$_DFF_P_/D} HB4xp67_ASAP7_75t_L 2
+
 # Split the far loads of long signal nets whose edges break the slew limit
 # route-12's sign-off read signal slews of up to 356 ps against 320 ps at 13 pins at SS and 30 at FF, all on three
 # nets of placement's long-wire buffers, already on SLVT: 22 loads over 68 um, and 52 loads over 55 and 50 um. The
