@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/eco.tcl
+source $::env(FLOW_DIR)/rename.tcl
 read_rvt_views
 read_db $::env(BUILD_DIR)/5_5_vt.odb
 set_platform_rc
@@ -11,6 +12,7 @@ set reports [file join $::env(BUILD_DIR) reports]
 file mkdir $reports
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+rename_net_named_instances
 
 # Time both corners on the repair stage's wires
 # The Vt stage changed no wire, so the repair stage's extraction still holds.

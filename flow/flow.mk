@@ -117,7 +117,7 @@ $(BUILD_DIR)/5_5_vt.stamp: $(BUILD_DIR)/5_4_eco.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/5_4_eco.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/5_5_vt.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILE),)
 
 $(BUILD_DIR)/5_6_patch.stamp: $(BUILD_DIR)/5_5_vt.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/5_5_vt.odb $(BUILD_DIR)/5_4_eco.spef $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/5_6_patch.tcl $(SDC_FILE),)
+	$(call content_stamp,$(BUILD_DIR)/5_5_vt.odb $(BUILD_DIR)/5_4_eco.spef $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/rename.tcl $(FLOW_DIR)/5_6_patch.tcl $(SDC_FILE),)
 
 $(BUILD_DIR)/5_7_vt.stamp: $(BUILD_DIR)/5_6_patch.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/5_6_patch.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/5_5_vt.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILE),)
@@ -126,7 +126,7 @@ $(BUILD_DIR)/5_7_vt.stamp: $(BUILD_DIR)/5_6_patch.odb FORCE
 # again, and a second Vt pass follows on its wires (route-12p). An earlier patch stage, with repeaters, gate splits
 # and 57 slew buffers, stalled in the router (route-5c, route-5d).
 $(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_7_vt.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/5_7_vt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/6_final.tcl $(SDC_FILE),)
+	$(call content_stamp,$(BUILD_DIR)/5_7_vt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/rename.tcl $(FLOW_DIR)/6_final.tcl $(SDC_FILE),)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	@mkdir -p $(BUILD_DIR)/tmp
