@@ -178,3 +178,38 @@ keep-outs, between the split nets and wires that it left in place), and the stag
 marker check. The stage now destroys every signal wire and routes the lane again from its global
 routes, as the repair stage does, and a second Vt pass (``5_7_vt``, the Vt stage's script on the
 patch stage's database and extracted wires) follows it before the final stage (da788bb).
+
+The second try (da788bb, 14 threads, ``make gds`` in route-12's folder) routed the lane afresh:
+
+::
+
+    49849  13707  11668  1218  326  153  96  40  40  0      (rounds 0 to 9)
+    [INFO DRT-0267] cpu time = 05:24:27, elapsed time = 00:29:42, memory = 18612.34 (MB), peak = 21958.66 (MB)
+    5_7_vt_before setup at slow: WNS -13.6 ps, TNS -44.1 ps
+    vt swap: 32 cells swapped, SLVT 3985 of 88636 cells (4.5%)
+    hold vt swap: 1 cells slowed by one Vt step
+    5_7_vt setup at slow: WNS 0.0 ps, TNS 0.0 ps
+    5_7_vt hold at fast: WNS 7.7 ps, TNS 0.0 ps
+    5_7_vt electrical violations: 0
+
+Its ``signoff run`` (639fb64) ended ``SIGNOFF FAIL``: the only failure was the pending row for
+electrical, since nothing failed under it any more (``nothing fails under the pending row
+urc_lane:electrical: remove the row``). Setup at SS was met by 0.03 ps, hold in func by +7.7 ps
+at FF, and signal slew everywhere. Three things stayed open:
+
+- **Hold in shift** on ``rst_n`` into the synchronizer's first stage went from -2.7 to -24.0 ps
+  at FF (-20.8 ps at SS): the new buffer beside that stage's clock pin clocks it later, and the
+  Vt step on the path's two buffers (about 7 ps) did not make up for it. A later capture clock
+  costs hold; the stage had been written on the opposite assumption.
+- **Clock-pin slew:** the two pins were mended, and another came over, ``event_count_error`` at
+  70.7 ps at TT (80.0 ps at SS on a leaf net of the tree, under the stage's 90 ps threshold).
+- **Port-register spread:** ``u_clk_reset.stage2`` at 584.3 ps against a mean of 526.5 ps at SS
+  (57.8 ps, 51.4 ps at TT, against 50 ps). Its leaf buffer hangs on the same long
+  ``max_length`` wire as the synchronizer's first stage, whose edges reach 87 to 114 ps at the
+  five leaf buffers' inputs.
+
+The project's checks on that database all passed, and CI passed on a fresh clone of 639fb64.
+The patch stage then took two HB4xp67 delay cells ahead of the synchronizer's first stage
+(ebf48ac), and the rename moved ahead of the patch stage's edits (2387bb2): before it, the SPEF
+of every stage up to the patch gave the 372 enable-tree nets no parasitics in the flow's own
+timing (``STA-1652``), though sign-off, which reads the final, renamed database, timed them.
