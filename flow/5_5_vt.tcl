@@ -109,7 +109,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] min] 1]]
     if {!$kept} break
 }
-# Slow the buffers between rst_n and its synchronizer's first stage for scan shift
+# Slow the buffers and delay cells between rst_n and its synchronizer's first stage for scan shift
 # In shift the tester drives rst_n on clk's mean arrival and the path is timed for hold, which the functional
 # constraints take out, so nothing above sees it. The synchronizer's clock comes late through a skew-balancing delay,
 # and route-12 missed hold there by 2.7 ps at FF in shift (`signoff run`). One Vt step on each buffer of the path
@@ -122,8 +122,8 @@ proc slow_port_buffers {port pin_name} {
         if {![llength $drivers]} break
         set inst [get_cells -of_objects [lindex $drivers 0]]
         set master [get_property [get_lib_cells -of_objects $inst] name]
-        if {![regexp {^BUF} $master]} {
-            error "slow_port_buffers: [get_full_name $inst] ($master) on the path from $port is no buffer"
+        if {![regexp {^(BUF|HB)} $master]} {
+            error "slow_port_buffers: [get_full_name $inst] ($master) on the path from $port is no buffer or delay cell"
         }
         set slower [regsub {_SL$} $master _L]
         if {$slower eq $master} {
