@@ -87,7 +87,10 @@ proc buffer_slow_clock_sinks {limit reach cell} {
     puts "buffer_slow_clock_sinks: $added buffers"
     return $added
 }
-set clock_buffers [buffer_slow_clock_sinks 90.0 20.0 BUFx8_ASAP7_75t_L]
+# A first threshold of 90 ps let a leaf net's register at 80 ps at SS through, which read 70.7 ps at TT after the
+# lane was routed again (route-12p). On buffer-driven nets TT reads about 0.88 of SS, so 65 ps at SS keeps under
+# 60 ps at TT with some room; gate clones, whose TT edges are far sharper than their SS edges, are not taken.
+set clock_buffers [buffer_slow_clock_sinks 65.0 20.0 BUFx8_ASAP7_75t_L]
 foreach inst [$block getInsts] {
     if {[string match clock_slow_sink* [$inst getName]]} {
         foreach iterm [$inst getITerms] {

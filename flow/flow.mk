@@ -116,8 +116,10 @@ $(BUILD_DIR)/5_4_eco.stamp: $(BUILD_DIR)/5_3_route.odb FORCE
 $(BUILD_DIR)/5_5_vt.stamp: $(BUILD_DIR)/5_4_eco.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/5_4_eco.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/5_5_vt.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILE),)
 
+# The repair stage's SPEF, which the patch stage also reads, stays out of the stamp: its header carries the time of
+# extraction, and it follows from the repair stage's database.
 $(BUILD_DIR)/5_6_patch.stamp: $(BUILD_DIR)/5_5_vt.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/5_5_vt.odb $(BUILD_DIR)/5_4_eco.spef $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/rename.tcl $(FLOW_DIR)/5_6_patch.tcl $(SDC_FILE),)
+	$(call content_stamp,$(BUILD_DIR)/5_5_vt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/rename.tcl $(FLOW_DIR)/5_6_patch.tcl $(SDC_FILE),)
 
 $(BUILD_DIR)/5_7_vt.stamp: $(BUILD_DIR)/5_6_patch.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/5_6_patch.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/5_5_vt.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILE),)
