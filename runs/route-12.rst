@@ -8,6 +8,23 @@ stage and everything after it at 14 threads from ``make gds BUILD_DIR=... THREAD
 here) and in records. The repair stage ran twice: the first run was stopped in round 2 of its
 second route when its session ended, and the second repeated its counts exactly.
 
+Global route
+------------
+
+The global route of place-10's clock tree ended without overflow on any layer
+(``reports/5_2_grt_usage.rpt``):
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1024450        402970           39.34%             0 /  0 /  0
+    M3             1328504        326611           24.58%             0 /  0 /  0
+    M4             1234227        439745           35.63%             0 /  0 /  0
+    M5             1347277        101251            7.52%             0 /  0 /  0
+    M6             1070248        330770           30.91%             0 /  0 /  0
+    M7             1083241          5677            0.52%             0 /  0 /  0
+    Total          7087947       1607024           22.67%             0 /  0 /  0
+
 Second detailed route
 ---------------------
 
