@@ -230,3 +230,83 @@ The patch stage then took two HB4xp67 delay cells ahead of the synchronizer's fi
 (ebf48ac), and the rename moved ahead of the patch stage's edits (2387bb2): before it, the SPEF
 of every stage up to the patch gave the 372 enable-tree nets no parasitics in the flow's own
 timing (``STA-1652``), though sign-off, which reads the final, renamed database, timed them.
+
+The third try (a1ba27f, 14 threads) took the two delay cells, buffered every register clock pin
+over 65 ps at SS on a buffer-driven tree net (five, among them ``event_count_error`` at 79.7 ps),
+read its SPEF with the enable-tree nets' parasitics, and routed the lane afresh:
+
+::
+
+    Renamed 372 instances that shared a net's name
+    buffer_slow_clock_sinks: 5 buffers
+    split_far_loads: 4718 long nets examined, 4 split over 300.0 ps, 12 buffers inserted
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    49655  13776  11646  1307  394  148  69  40  27  20  15  11  11  0      (rounds 0 to 13)
+    [INFO DRT-0267] cpu time = 04:51:21, elapsed time = 00:30:09, memory = 19112.08 (MB), peak = 21792.26 (MB)
+    5_7_vt_before setup at slow: WNS -18.0 ps, TNS -109.2 ps
+    vt swap: 31 cells swapped, SLVT 3984 of 88643 cells (4.5%)
+    slow_port_buffers: eco_delay32998 HB4xp67_ASAP7_75t_L to HB4xp67_ASAP7_75t_R
+    6_final setup at slow: WNS 0.8 ps, TNS 0.0 ps
+    6_final hold at fast: WNS 0.1 ps, TNS 0.0 ps
+    6_final electrical violations: 0
+
+Sign-off of route-12p
+---------------------
+
+``signoff run --record`` on the third try's database meets slack in both modes at every corner,
+signal slew and the clock-pin slew. Its first run (4db9fef) ended in ``SIGNOFF FAIL`` only on
+the pending row for slack, which no longer failed, and the row was taken out (5a71e3b). One item
+stays open, in clocks:
+
+::
+
+    fail port_skew/func/SS/clk: 0.059547 ns (at most 0.05), u_clk_reset.stage2$_DFF_P_/CLK at 0.5852,
+         mean 0.5256; 1 of 572 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-12
+     - route-12p
+   * - Setup at SS, TT, FF (func)
+     - +0.03, +202.2, +304.5 ps
+     - +0.8, +195.2, +290.6 ps
+   * - Hold at SS, TT, FF (func)
+     - +23.3, +12.4, +2.7 ps
+     - +20.5, +9.5, +0.1 ps
+   * - Hold at SS, TT, FF (shift)
+     - -0.3, +1.5, -2.7 ps
+     - +20.5, +9.5, +0.1 ps
+   * - Clock-pin slew at TT
+     - 112.1 ps, 2 pins over 60 ps
+     - met
+   * - Port-register spread of ``clk``
+     - met
+     - 59.5 ps at SS and 52.7 ps at TT, one register (``u_clk_reset.stage2``)
+   * - Signal slew over 320 ps
+     - 13, 14 and 30 pins
+     - none
+   * - Cells, SLVT
+     - 88,621, 4.5%
+     - 88,643, 4.5% (3,984)
+
+The worst setup path at SS runs from ``u_rotate.lane[0]`` to ``u_banks.write_slice_data[229]``
+through a chain of SLVT AO21 and NOR2 gates (+0.8 ps), and the worst hold path at FF from
+``u_banks.write_first_data[16]`` to ``u_rotate.previous_slice_data[226]`` (+0.1 ps). The
+margins are thin: both are met, and neither leaves room for a later change of wires.
+
+The project's checks all pass on this database: scan shift through 8 chains, the four-state
+reset simulation, floorplan, Vt mix, clock balance, read-out latency on the RTL and the final
+netlist, and 18 cycles a URI with dot segments.
+
+What is left
+------------
+
+The synchronizer's second stage is clocked from leaf buffer ``clkbuf_leaf_53_clk_regs``, one of
+five leaves at the far end of a 66 um ``max_length`` clock wire whose edges reach 87 to 114 ps at
+the leaves' inputs, so those leaves' registers come late. The repair stage's climb of late port
+registers judges the first route's wires, on which this register was inside the window; the
+second route and the patch stage's route put it 9.5 ps outside. A repeater on that trunk wire,
+or a climb judged again in the patch stage, are the steps not yet tried; either changes the
+arrival of the five leaves' registers, whose hold margin at FF is small.
