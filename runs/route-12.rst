@@ -255,11 +255,13 @@ Sign-off of route-12p
 
 ``signoff run --record`` on the third try's database meets slack in both modes at every corner,
 signal slew and the clock-pin slew. Its first run (4db9fef) ended in ``SIGNOFF FAIL`` only on
-the pending row for slack, which no longer failed, and the row was taken out (5a71e3b). One item
-stays open, in clocks:
+the pending row for slack, which no longer failed, and the row was taken out (5a71e3b). The run
+again on 5a71e3b reads:
 
 ::
 
+    SIGNOFF OPEN urc_lane (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
     fail port_skew/func/SS/clk: 0.059547 ns (at most 0.05), u_clk_reset.stage2$_DFF_P_/CLK at 0.5852,
          mean 0.5256; 1 of 572 port registers over
 
@@ -274,10 +276,10 @@ stays open, in clocks:
      - +0.8, +195.2, +290.6 ps
    * - Hold at SS, TT, FF (func)
      - +23.3, +12.4, +2.7 ps
-     - +20.5, +9.5, +0.1 ps
+     - +20.5, +9.5, +0.06 ps
    * - Hold at SS, TT, FF (shift)
      - -0.3, +1.5, -2.7 ps
-     - +20.5, +9.5, +0.1 ps
+     - +20.5, +9.5, +0.06 ps
    * - Clock-pin slew at TT
      - 112.1 ps, 2 pins over 60 ps
      - met
@@ -293,7 +295,7 @@ stays open, in clocks:
 
 The worst setup path at SS runs from ``u_rotate.lane[0]`` to ``u_banks.write_slice_data[229]``
 through a chain of SLVT AO21 and NOR2 gates (+0.8 ps), and the worst hold path at FF from
-``u_banks.write_first_data[16]`` to ``u_rotate.previous_slice_data[226]`` (+0.1 ps). The
+``u_banks.write_first_data[16]`` to ``u_rotate.previous_slice_data[226]`` (+0.06 ps). The
 margins are thin: both are met, and neither leaves room for a later change of wires.
 
 The project's checks all pass on this database: scan shift through 8 chains, the four-state

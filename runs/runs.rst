@@ -443,7 +443,7 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - patch stage: 5 clock-sink buffers, 12 far-load buffers, 2 delay cells on ``rst_n``, lane routed again clean in 14 rounds; second Vt pass; GDS; full sign-off ``SIGNOFF OPEN``, only the port-register spread of ``u_clk_reset.stage2`` open (59.5 ps at SS against 50)
      - +0.8 (sign-off)
      - 0 (sign-off)
-     - +0.1 (func and shift FF); +9.5 (TT); +20.5 (SS)
+     - +0.06 (func and shift FF); +9.5 (TT); +20.5 (SS)
      - 0
      - 0
      - 13,279
