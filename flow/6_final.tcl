@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/rename.tcl
 # The Vt and patch stages put cells on RVT, which the platform reads for its buffers only. Without these views the final
 # report left those cells untimed and read hold 12 ps better at FF than sign-off did (route-5b: +2.9 against -9.6 ps).
 read_rvt_views
-read_db $::env(BUILD_DIR)/5_7_vt.odb
+read_db $::env(BUILD_DIR)/5_8_port.odb
 set_platform_rc
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)

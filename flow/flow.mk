@@ -64,7 +64,7 @@ PYTHON_EXE ?= python3
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth floorplan pdn place cts grt route eco vt patch vt2 final gds layout-png FORCE
+.PHONY: synth floorplan pdn place cts grt route eco vt patch vt2 port final gds layout-png FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -77,6 +77,7 @@ eco: $(BUILD_DIR)/5_4_eco.odb
 vt: $(BUILD_DIR)/5_5_vt.odb
 patch: $(BUILD_DIR)/5_6_patch.odb
 vt2: $(BUILD_DIR)/5_7_vt.odb
+port: $(BUILD_DIR)/5_8_port.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 layout-png: $(BUILD_DIR)/layout.png
@@ -124,11 +125,18 @@ $(BUILD_DIR)/5_6_patch.stamp: $(BUILD_DIR)/5_5_vt.odb FORCE
 $(BUILD_DIR)/5_7_vt.stamp: $(BUILD_DIR)/5_6_patch.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/5_6_patch.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/5_5_vt.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILE),)
 
+# The second Vt pass changes no wire, so the port stage reads the patch stage's SPEF, left out of the stamp as above.
+# The port stage changes no wire either.
+$(BUILD_DIR)/5_8_port.stamp: $(BUILD_DIR)/5_7_vt.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/5_7_vt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_window.tcl $(FLOW_DIR)/5_8_port.tcl scripts/clock_balance.tcl $(SDC_FILE),)
+
 # The patch stage buffers slow clock sinks and splits slow signal nets on the routed database and routes the lane
 # again, and a second Vt pass follows on its wires (route-12p). An earlier patch stage, with repeaters, gate splits
-# and 57 slew buffers, stalled in the router (route-5c, route-5d).
-$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_7_vt.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/5_7_vt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/rename.tcl $(FLOW_DIR)/6_final.tcl $(SDC_FILE),)
+# and 57 slew buffers, stalled in the router (route-5c, route-5d). The port stage then swaps to SLVT the clock
+# buffers above any register on a port path that lies near the edge of the port window, with no change of wire
+# (route-12q).
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_8_port.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/5_8_port.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/rename.tcl $(FLOW_DIR)/6_final.tcl $(SDC_FILE),)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	@mkdir -p $(BUILD_DIR)/tmp
@@ -170,6 +178,9 @@ $(BUILD_DIR)/5_7_vt.odb: $(BUILD_DIR)/5_7_vt.stamp
 	EXTRACT_DB=$(BUILD_DIR)/5_6_patch.odb EXTRACT_SPEF=$(BUILD_DIR)/5_6_patch.spef \
 		$(OPENROAD) -log $(BUILD_DIR)/5_6_patch_extract.log $(FLOW_DIR)/extract.tcl
 	VT_INPUT=5_6_patch VT_OUTPUT=5_7_vt $(OPENROAD) -log $(BUILD_DIR)/5_7_vt.log $(FLOW_DIR)/5_5_vt.tcl
+
+$(BUILD_DIR)/5_8_port.odb: $(BUILD_DIR)/5_8_port.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/5_8_port.log $(FLOW_DIR)/5_8_port.tcl
 
 # The final stage writes the DEF and netlist beside its database
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
