@@ -302,13 +302,102 @@ The project's checks all pass on this database: scan shift through 8 chains, the
 reset simulation, floorplan, Vt mix, clock balance, read-out latency on the RTL and the final
 netlist, and 18 cycles a URI with dot segments.
 
-What is left
-------------
+The port register left open
+---------------------------
 
 The synchronizer's second stage is clocked from leaf buffer ``clkbuf_leaf_53_clk_regs``, one of
 five leaves at the far end of a 66 um ``max_length`` clock wire whose edges reach 87 to 114 ps at
 the leaves' inputs, so those leaves' registers come late. The repair stage's climb of late port
-registers judges the first route's wires, on which this register was inside the window; the
-second route and the patch stage's route put it 9.5 ps outside. A repeater on that trunk wire,
-or a climb judged again in the patch stage, are the steps not yet tried; either changes the
-arrival of the five leaves' registers, whose hold margin at FF is small.
+registers never judged it: its list of port registers took only the worst path to each output,
+and this register drives ``in_ready`` beside others whose paths there are longer. It reads
+59.5 ps at SS and 49.4 ps at FF on route-12p's final wires in the flow's own timing, as in
+sign-off.
+
+route-12q: the port stage
+-------------------------
+
+route-12q adds one stage, ``5_8_port``, between the second Vt pass and the final stage, run by
+``make gds BUILD_DIR=... THREADS=14`` in route-12's folder, where every earlier stamp held. It
+finds the port registers again by walking back from every output through the logic to the
+registers that start it (680 registers of ``clk``, against 671 before), and treats those that
+lie more than 40 ps after the mean at SS or FF.
+
+First try: a nearby clock net (never committed)
+    The stage reused the repair stage's move onto a nearby clock net:
+
+    ::
+
+        late port group u_clk_reset.stage2$_DFF_P_ joins clock net clock_skew_delay_net17364
+            behind 0 buffers, 48.2 ps earlier at slow, 35.3 at fast, 672.9 ps of setup room
+
+    Only the two changed clock nets were routed again, over the wires of all others. The
+    router first stopped on a pin that no edit touched (``DRT-1231``, ``Pin
+    u_segment.tab_fast_step\[34\]$_DFF_P_/SE does not have access point``); with that cell's
+    nets freed, it went from 39 violations to 1 in one round and held there for 63 rounds.
+    Freeing the two nets of the report, and then every net of fewer than 21 pins on the cells
+    within 4 and 8 um of the marker (581 and 1,077 nets), left the same marker each time:
+
+    ::
+
+        violation type: Short
+            srcs: net:u_banks.g_bank\[5\].u_bank.read_data\[5\] net:clock_skew_delay_net17364
+            bbox = (185.5080, 15.9510) - (185.5260, 16.0130) on Layer M3
+
+    The DEF of the unclean database shows why: the incremental global route gave the clock net
+    a path that the router followed 13 um along M2 at y = 18.8 um from its driver and then down
+    an M3 column at x = 185.517 um, 36 nm beside the M3 stub that joins the two pins of
+    ``read_data[5]``. No amount of freed wire moved that guide.
+
+Second try: SLVT on the clock path (3a0ec8a)
+    The stage now swaps the buffers of the late register's clock path to SLVT, from the leaf
+    up, until it is within 40 ps at SS and FF, and undoes any swap that would cost worst setup
+    or hold. A swap keeps the footprint and the pins, so no wire changes and the patch stage's
+    extraction still holds:
+
+    ::
+
+        late port register u_clk_reset.stage2$_DFF_P_: 59.5 ps after the mean at slow, 49.4 at fast
+          clkbuf_leaf_53_clk_regs BUFx12_ASAP7_75t_L to SLVT: 49.3 ps at slow, 44.8 at fast; setup 0.81, hold 0.06 (fast) and 20.53 (slow) ps
+          max_length15704 BUFx16f_ASAP7_75t_L to SLVT: 45.2 ps at slow, 43.5 at fast; setup 0.81, hold 0.06 (fast) and 20.53 (slow) ps
+          clock_skew_delay18871 BUFx4_ASAP7_75t_L to SLVT: 37.8 ps at slow, 40.7 at fast; setup 0.81, hold 0.06 (fast) and 20.53 (slow) ps
+          clkbuf_3_1_0_clk_regs BUFx12_ASAP7_75t_L to SLVT: 31.1 ps at slow, 38.7 at fast; setup 0.81, hold 0.06 (fast) and 15.05 (slow) ps
+        speed_late_port_clocks: 4 clock buffers swapped to SLVT, 0 port registers still over 50.0 ps
+        6_final setup at slow: WNS 0.8 ps, TNS 0.0 ps
+        6_final hold at fast: WNS 0.1 ps, TNS 0.0 ps
+
+    The fourth buffer moves a larger branch, and hold at SS falls from +20.5 to +15.0 ps (from
+    ``u_readout.read_tag[16]``, on the same leaf, to ``u_readout.u_skid.read_select[0]``).
+
+Sign-off of route-12q
+---------------------
+
+``signoff run signoff/urc_lane.toml --record`` on the database of 3a0ec8a, with the clocks row
+taken out of ``signoff/pending``:
+
+::
+
+    PASS  clocks       16 of 16 items passed, 903 s
+    SIGNOFF PASS urc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The port-window items of its ``report.json``:
+
+::
+
+    port_skew/func/SS/clk  pass  0.031116 ns (at most 0.05), u_clk_reset.stage2$_DFF_P_/CLK at 0.5567, mean 0.5256; 0 of 572 port registers over
+    port_skew/func/TT/clk  pass  0.034954 ns (at most 0.05), u_clk_reset.stage2$_DFF_P_/CLK at 0.435, mean 0.4; 0 of 572 port registers over
+    port_skew/func/FF/clk  pass  0.038728 ns (at most 0.05), u_clk_reset.stage2$_DFF_P_/CLK at 0.3667, mean 0.328; 0 of 572 port registers over
+
+Setup is +0.8 ps at SS, +195.2 ps at TT and +290.6 ps at FF; hold is +15.0 ps at SS, +9.5 ps at
+TT and +0.06 ps at FF, alike in func and shift. Power reads 145.3 mW and IR drop 2.1%, both
+estimates since the SRAMs have typical views only. The project's checks all pass on this
+database: scan shift through 8 chains (14,158 flops), the four-state reset simulation,
+floorplan, SLVT at 4.5% (3,988 of 88,643 cells), clock balance (-0.5 ps at SS, -3.3 ps at FF),
+read-out latency on the RTL and the final netlist (3 cycles on all 16 banks), and 18 cycles a
+URI with dot segments.
+
+What is left
+------------
+
+Nothing fails in sign-off. The margins stay thin: setup +0.8 ps at SS and hold +0.06 ps at FF,
+so any later change of wires needs the Vt passes again. The SRAM figures rest on typical-only
+views and are estimates.

@@ -448,3 +448,23 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - 0
      - 13,279
      - :doc:`route-12`
+   * - route-12q (first try)
+     - 1f86d2e RTL, route-12p's second Vt pass, a port stage that moved ``u_clk_reset.stage2`` onto a nearby clock net (never committed), THREADS=14
+     - the two changed clock nets routed over all other wires; one short with ``read_data[5]`` on M3 held through four detailed routes, with up to 1,077 nets freed around it; stopped
+     - +0.8 (before routing)
+     - 0
+     - +0.06 (before routing)
+     - 0
+     - 1
+     - 13,279
+     - :doc:`route-12`
+   * - route-12q
+     - 1f86d2e RTL, route-12p's second Vt pass, port stage of 3a0ec8a, THREADS=14
+     - four clock buffers above ``u_clk_reset.stage2`` swapped to SLVT, no wire changed; GDS; full sign-off ``SIGNOFF PASS``, 28 passed; port registers within 38.7 ps
+     - +0.8 (sign-off)
+     - 0 (sign-off)
+     - +0.06 (func and shift FF); +9.5 (TT); +15.0 (SS)
+     - 0
+     - 0
+     - 13,279
+     - :doc:`route-12`

@@ -8,7 +8,7 @@ urc_lane,exceptions,6
 urc_lane,hold_slack_ns,5.6e-05
 urc_lane,max_delays_ns,1
 urc_lane,period_ns,1
-urc_lane,power_mw,145.298
+urc_lane,power_mw,145.309
 urc_lane,setup_slack_ns,0.000807
 urc_lane,synth_cells,62121
 urc_lane,timed_endpoints,65166

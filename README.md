@@ -9,9 +9,10 @@ with anomaly flags. The lane is a long, narrow strip between the parser cluster 
 matcher array (south), implemented flat in ASAP7 at 1.0 GHz with 19 SRAM macros and about 58,000
 standard cells.
 
-![Routed lane of the frozen RTL, run route-12p (1f86d2e, scripts a1ba27f)](runs/layout.png)
+![Routed lane of the frozen RTL, run route-12q (1f86d2e, scripts 3a0ec8a)](runs/layout.png)
 
-**Status: not signed off.** The RTL was frozen at e6b2887, changed after that freeze to fix a
+**Status: signed off.** `signoff run signoff/urc_lane.toml` ends in `SIGNOFF PASS` on route-12q.
+The RTL was frozen at e6b2887, changed after that freeze to fix a
 throughput miss (design review row T1, 7d87fcb) and then to register the segment stage's
 end-of-beat flag for timing (1c7a89a, 1f86d2e), and is frozen at 1f86d2e. The outline stays the
 one computed at the first freeze. The flow runs from synthesis to GDS at full size, with full
@@ -19,20 +20,23 @@ scan, clock gates split into clones of eight registers on ICGx4, SRAMs clocked f
 tree, and repair stages on the extracted wires of the routed lane: they swap failing logic to
 SLVT, move late port registers up the clock tree or onto a nearby clock net, repair slew, setup
 and hold, route the lane again, swap Vt for setup, slew and hold, and then patch slow clock sinks
-and slow signal nets on the routed lane before a last Vt pass.
+and slow signal nets on the routed lane before a last Vt pass. A last stage swaps to SLVT the
+clock buffers above any register on a port path that lies near the edge of the port window.
 
-The latest full `signoff run` is route-12p, on the frozen RTL of 1f86d2e (route-12's repair
-and Vt stages, then the patch stage and second Vt pass of a1ba27f). It ends in `SIGNOFF OPEN`
-with 27 checks passed and one item open, in clocks: the reset synchronizer's second stage, a port register, is clocked
-59.5 ps after the mean register arrival at SS (52.7 ps at TT), against 50 ps (`runs/route-12.rst`):
+The latest full `signoff run` is route-12q, on the frozen RTL of 1f86d2e: route-12p's database
+(route-12's repair and Vt stages, then the patch stage and second Vt pass of a1ba27f) and the
+port stage of 3a0ec8a. It ends in `SIGNOFF PASS urc_lane: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record` (`runs/route-12.rst`):
 
 - **slack:** setup met by 0.8 ps at SS, hold met by 0.06 ps at FF, in func and shift at every
   corner; both margins are thin.
-- **clocks:** clock-pin slew, the balance of the two trees and every other port register are met.
+- **clocks:** clock-pin slew, the balance of the two trees and the port window are met. The
+  reset synchronizer's second stage, 59.5 ps late at SS on route-12p, now reads 31.1 ps at SS,
+  35.0 ps at TT and 38.7 ps at FF, against 50 ps.
 - **electrical, drc, lvs, ir, routing, power, gatesim, equiv:** pass; no router violation.
 
 All of the project's own checks pass on the same database. `runs/signoff.csv` holds its
-figures, and the open item stands in `signoff/pending`.
+figures (written by `signoff run --record`), and `signoff/pending` is empty.
 
 ## Throughput fix after the first freeze
 
@@ -59,24 +63,26 @@ that of 1f86d2e 62,121 cells and 14,162 flops. The outline computed from the fir
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met by 0.8 ps at SS in func, TNS 0 (`signoff run`); +195.2 ps at TT and +290.6 ps at FF. route-12 before the patch: +0.03 ps. Before the frozen RTL: -4.6 ps at 1 endpoint on e6b2887 (route-5e) | route-12p, 1f86d2e, scripts a1ba27f; route-12, 1f86d2e, scripts 27e0a61, final stage 815883d; route-5e, e6b2887 |
-| Control clock | 500 MHz, derived 2:1 | met; trees -0.6 ps (SS) and -3.3 ps (FF) apart at the crossing registers on the final wires, within the 10 ps target (`scripts/clock_balance_check.tcl`) | route-12p, 1f86d2e, scripts a1ba27f |
-| Hold | 8 ps at FF | met in func and shift: +0.06 ps at FF, +9.5 ps at TT, +20.5 ps at SS (`signoff run`, with the 8 ps of hold uncertainty in the constraints) | route-12p, 1f86d2e, scripts a1ba27f |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met by 0.8 ps at SS in func, TNS 0 (`signoff run`); +195.2 ps at TT and +290.6 ps at FF. route-12 before the patch: +0.03 ps. Before the frozen RTL: -4.6 ps at 1 endpoint on e6b2887 (route-5e) | route-12q, 1f86d2e, scripts 3a0ec8a (route-12p alike); route-12, 1f86d2e, scripts 27e0a61, final stage 815883d; route-5e, e6b2887 |
+| Control clock | 500 MHz, derived 2:1 | met; trees -0.5 ps (SS) and -3.3 ps (FF) apart at the crossing registers on the final wires, within the 10 ps target (`scripts/clock_balance_check.tcl`) | route-12q, 1f86d2e, scripts 3a0ec8a |
+| Hold | 8 ps at FF | met in func and shift: +0.06 ps at FF, +9.5 ps at TT, +15.0 ps at SS (+20.5 ps on route-12p) (`signoff run`, with the 8 ps of hold uncertainty in the constraints) | route-12q, 1f86d2e, scripts 3a0ec8a |
+| Sign-off | `signoff run signoff/urc_lane.toml` ends in `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed, 6 not applicable, nothing pending | route-12q, 1f86d2e, scripts 3a0ec8a |
+| Port registers | within 50 ps (5% of the period) of the mean register arrival at every corner (`signoff` clocks) | worst 38.7 ps at FF, 35.0 ps at TT and 31.1 ps at SS, all `u_clk_reset.stage2` (59.5 ps at SS on route-12p) | route-12q, 1f86d2e, scripts 3a0ec8a |
 | Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles on the workload, which has no dot segments (`bench_uri_cycles`); 18 cycles when most beats end a written segment and then `..` (`scripts/dot_throughput.sh`, design review T1; 35 on the RTL of e6b2887) | signoff bench and dotload, 7d87fcb and 1f86d2e |
-| Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles on all 16 banks, 476 reads, on the RTL and the final netlist (`scripts/readout_latency.sh`) | route-12p, 1f86d2e, scripts a1ba27f |
-| Cells | about 50,000, `EVENTS_PER_CYCLE` set within 2 to 6 to come nearest | 62,121 at 2 after synthesis of 1f86d2e (62,087 on 7d87fcb, 60,358 on e6b2887); 88,643 with scan, split gates, clock tree, hold cells and repair after routing | `make synth`, 1f86d2e; route-12p, 1f86d2e, scripts a1ba27f |
+| Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles on all 16 banks, 476 reads, on the RTL and the final netlist (`scripts/readout_latency.sh`) | route-12q, 1f86d2e, scripts 3a0ec8a |
+| Cells | about 50,000, `EVENTS_PER_CYCLE` set within 2 to 6 to come nearest | 62,121 at 2 after synthesis of 1f86d2e (62,087 on 7d87fcb, 60,358 on e6b2887); 88,643 with scan, split gates, clock tree, hold cells and repair after routing | `make synth`, 1f86d2e; route-12q, 1f86d2e, scripts 3a0ec8a |
 | Outline | about 4:1, 47%, fixed at RTL freeze | see above | place-7, e6b2887 |
-| Vt mix | SLVT at most 35% of cells | 4.5% (3,984 SLVT cells of 88,643; `scripts/vt_mix.py`) | route-12p, 1f86d2e, scripts a1ba27f |
-| Signal layers | M1 to M7, M8 and M9 power | global route on M2 to M7 (clocks on M4 to M7) without overflow; the patch stage's detailed route of the whole lane ends with no violation after 14 rounds (the repair stage's after 13); `signoff` routing, drc and lvs pass | route-12p, 1f86d2e, scripts a1ba27f |
-| Static IR drop | within 3% per rail | 2.1% in `signoff` ir (static, supplies over the M9 pins; SRAM power from Liberty only, an estimate) | route-12p, 1f86d2e, scripts a1ba27f |
+| Vt mix | SLVT at most 35% of cells | 4.5% (3,988 SLVT cells of 88,643; `scripts/vt_mix.py`) | route-12q, 1f86d2e, scripts 3a0ec8a |
+| Signal layers | M1 to M7, M8 and M9 power | global route on M2 to M7 (clocks on M4 to M7) without overflow; the patch stage's detailed route of the whole lane ends with no violation after 14 rounds (the repair stage's after 13), and the port stage changes no wire; `signoff` routing, drc and lvs pass | route-12q, 1f86d2e, scripts 3a0ec8a |
+| Static IR drop | within 3% per rail | 2.1% in `signoff` ir (static, supplies over the M9 pins; SRAM power from Liberty only, an estimate) | route-12q, 1f86d2e, scripts 3a0ec8a |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | pass; 99.6% and 99.4%; 96.7% of mutants, 100% of control mutants; the one mutant counted equivalent is proved so on valid data by k-induction (`make formal`, `runs/function.rst`) | route-4 `signoff run`, e6b2887; bench, coverage and mutants pass again in route-5, on 7d87fcb and in route-12's `signoff run` on 1f86d2e |
-| Scan | full scan, 8 chains, never mixing clocks | 7 chains on `clk` and 1 on `ctrl_clk`; the shift simulation passes through all 8 chains (14,158 flops) on the final netlist | route-12p, 1f86d2e, scripts a1ba27f |
+| Scan | full scan, 8 chains, never mixing clocks | 7 chains on `clk` and 1 on `ctrl_clk`; the shift simulation passes through all 8 chains (14,158 flops) on the final netlist | route-12q, 1f86d2e, scripts 3a0ec8a |
 
 The cell count is above the planned 50,000 at every setting of `EVENTS_PER_CYCLE`. The segment
 stage took about 20,000 cells to meet 1.0 GHz (see `runs/place-2.rst`), two skid buffers cut the
 pipeline's ready chain, and nothing was cut to reach the plan's figure.
 
-The physical figures in this table are those of route-12p, on the frozen RTL, unless the row
+The physical figures in this table are those of route-12q, on the frozen RTL, unless the row
 names another run. The runs on 7d87fcb (route-7 to route-11) did not finish their second detailed
 route; their records are in `runs/`.
 
@@ -103,7 +109,7 @@ the placed database, and the floorplan check.
 in full and then the project's own checks (`scripts/project_checks.sh`): the scan shift and the
 four-state reset simulations on the final netlist, the floorplan and routing-layer check, the Vt
 mix, the clock balance, the read-out latency on every bank and the throughput with dot segments.
-It takes hours and runs outside CI. On the final databases of route-12 and route-12p every one of
+It takes hours and runs outside CI. On the final databases of route-12, route-12p and route-12q every one of
 these checks passed. Give the run's thread count to repeat a recorded run exactly: route-7 and route-8 ran at
 14 threads, route-9 and route-10 at 7, route-11 at 8, and place-10 and route-12 at 6 up to the
 first route and at 14 from the repair stage on.
@@ -112,11 +118,14 @@ first route and at 14 from the repair stage on.
 final database, read setup -24.7 ps in the slow view and hold -9.6 ps in the fast view, as
 sign-off does. The patch stage (`flow/5_6_patch.tcl`) and the second Vt pass (`5_7_vt`) are part
 of the default flow from da788bb; an earlier patch stage, with repeaters and gate splits, did
-not converge in the router (route-5c, route-5d).
+not converge in the router (route-5c, route-5d). The port stage (`flow/5_8_port.tcl`) follows
+from 3a0ec8a. route-12q was made by `make gds THREADS=14` in route-12's build folder, where the
+stamps of every earlier stage held, so only the port stage and the final stage ran; the whole
+chain has not been rebuilt from an empty folder at 3a0ec8a.
 
 | Command | What it does |
 |---|---|
-| `make synth floorplan pdn place cts grt route eco vt patch vt2 final gds` | the flow stages, each with a checkpoint in `build/urc_lane/` |
+| `make synth floorplan pdn place cts grt route eco vt patch vt2 port final gds` | the flow stages, each with a checkpoint in `build/urc_lane/` |
 | `make signoff` | the full rebuild, the sign-off command and the project's checks |
 | `make checks` | the project's checks on the current build |
 | `make handoff` | the hand-off views |
