@@ -368,6 +368,17 @@ Second try: SLVT on the clock path (3a0ec8a)
     The fourth buffer moves a larger branch, and hold at SS falls from +20.5 to +15.0 ps (from
     ``u_readout.read_tag[16]``, on the same leaf, to ``u_readout.u_skid.read_select[0]``).
 
+    The stage's guard was seen to fail once: on route-12p's database, with the climb barred from
+    every buffer (at most 0 registers below a swapped buffer, a session run by hand with the
+    stage's procedures), it ended in an error:
+
+    ::
+
+        late port register u_clk_reset.stage2$_DFF_P_: 59.5 ps after the mean at slow, 49.4 at fast
+          stops below clkbuf_leaf_53_clk_regs, which drives more than 0 registers
+        speed_late_port_clocks: 0 clock buffers swapped to SLVT, 1 port registers still over 50.0 ps
+        Error: guard.tcl, 15 5_8_port: 1 port registers stay over the 50 ps window
+
 Sign-off of route-12q
 ---------------------
 
