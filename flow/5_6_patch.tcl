@@ -163,30 +163,169 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
     }
 }
 
-# Route again the nets around markers that the router leaves
-# On route-13 a spacing marker between a signal wire and a VSS shape on M3 held from round 13 to the router's last
-# round. Freeing the wires of every signal net with a pin within 3 um of a marker gives the router room to move the
-# wire, and the router keeps every other wire as it is. A clean route leaves an empty report, so this does nothing.
+# Move the cells at markers that the router leaves, and route their nets again
+# On route-13 a spacing marker on M3, between a signal wire and a VSS via pad of the supply stripes, held from round 13
+# of this route to round 53. Freeing the wires of the 397 signal nets within 3 um of it and routing them again, over
+# every other wire, gave the same marker: the wire reaches a pin of a cell that lies under the stripes' via column,
+# and no route of the same nets to the same pins avoids the pad. So each cell with a pin of a marker's signal net
+# within 1 um of the marker moves to the nearest free place in its row at least `shift` um away (0.5, 1 and 2 um in
+# the three attempts), or in a neighbouring row, the global routes of its nets follow, and the router lays again the
+# wires of its nets and of every signal net with a pin within 3 um of the marker, keeping all others. A clean route
+# leaves an empty report, so this does nothing. The second Vt pass and the port stage time the moved cells.
+
+# Markers of a report from detailed_route, each as {x0 y0 x1 y1 nets} in um
+proc route_markers {report} {
+    if {![file exists $report]} {
+        return {}
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set markers {}
+    foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $entry -> x0 y0 x1 y1]} {
+            error "route_markers: no bbox in the entry '[string trim $entry]' of $report"
+        }
+        set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $entry] { set name }]
+        lappend markers [list $x0 $y0 $x1 $y1 $nets]
+    }
+    return $markers
+}
+
+# The nearest free, site-aligned place for inst at least min_shift um to its left or right, in its own row or one next
+# to it; a move up or down alone would leave its pins under the same via column. Returns {x y orient} in database units, or an empty list when nothing within reach um is free.
+proc free_place_near {inst min_shift reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$inst getLocation] ix iy
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set min_step [expr {round($min_shift * $dbu)}]
+    set span [expr {round($reach * $dbu)}]
+    set best {}
+    set best_cost 0
+    set nearby {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} continue
+        set obox [$other getBBox]
+        if {[$obox yMax] <= $iy - $height || [$obox yMin] >= $iy + 2 * $height} continue
+        if {[$obox xMax] < $ix - $span - $width || [$obox xMin] > $ix + $span + $width} continue
+        lappend nearby [list [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set bbox [$blockage getBBox]
+        lappend nearby [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    }
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox yMin] < $iy - $height || [$rbox yMin] > $iy + $height} continue
+        if {[$rbox xMax] < $ix - $span || [$rbox xMin] > $ix + $span} continue
+        set same [expr {[$rbox yMin] == $iy}]
+        set dy [expr {abs([$rbox yMin] - $iy)}]
+        set pitch [$row getSpacing]
+        # Cells and blockages that take sites of this row near the cell
+        set taken {}
+        foreach box $nearby {
+            lassign $box lo bottom hi top
+            if {$top <= [$rbox yMin] || $bottom >= [$rbox yMax]} continue
+            lappend taken [list $lo $hi]
+        }
+        set first [expr {[$rbox xMin] + (($ix - $span - [$rbox xMin]) / $pitch) * $pitch}]
+        if {$first < [$rbox xMin]} {
+            set first [$rbox xMin]
+        }
+        for {set x $first} {$x + $width <= [$rbox xMax] && $x <= $ix + $span} {incr x $pitch} {
+            set dx [expr {abs($x - $ix)}]
+            if {$dx < $min_step} continue
+            set cost [expr {$dx + $dy}]
+            if {[llength $best] && $cost >= $best_cost} continue
+            set free 1
+            foreach interval $taken {
+                lassign $interval lo hi
+                if {$x < $hi && $x + $width > $lo} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} continue
+            set orient [expr {$same ? [$inst getOrient] : [$row getOrient]}]
+            set best [list $x [$rbox yMin] $orient]
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+proc move_cells_at_markers {markers shift pin_reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved {}
+    foreach marker $markers {
+        lassign $marker x0 y0 x1 y1 names
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[dict exists $moved [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+                if {[[$inst getMaster] isBlock]} continue
+                lassign [$iterm getAvgXY] found px py
+                if {!$found} continue
+                set px [expr {$px / double($dbu)}]
+                set py [expr {$py / double($dbu)}]
+                set gx [expr {$px < $x0 ? $x0 - $px : ($px > $x1 ? $px - $x1 : 0.0)}]
+                set gy [expr {$py < $y0 ? $y0 - $py : ($py > $y1 ? $py - $y1 : 0.0)}]
+                if {hypot($gx, $gy) > $pin_reach} continue
+                set place [free_place_near $inst $shift 10.0]
+                if {![llength $place]} {
+                    puts "Marker cure: no free place within 10 um for [$inst getName]"
+                    continue
+                }
+                lassign [$inst getLocation] ox oy
+                lassign $place x y orient
+                $inst setOrient $orient
+                $inst setLocation $x $y
+                dict set moved [$inst getName] $inst
+                puts [format "Marker cure: %s (%s, pin %s of %s) moved from (%.3f, %.3f) to (%.3f, %.3f) um" \
+                    [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] $name \
+                    [expr {$ox / double($dbu)}] [expr {$oy / double($dbu)}] \
+                    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            }
+        }
+    }
+    return $moved
+}
+
 set drc_report $reports/5_6_patch_drc.rpt
 set units [$block getDbUnitsPerMicron]
 set reach [expr {round(3.0 * $units)}]
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![file exists $drc_report]} break
-    set handle [open $drc_report]
-    set text [read $handle]
-    close $handle
-    set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
-    if {![llength $boxes]} break
-
-    # Collect the signal nets of every marker and of every instance near one
-    set nets {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets $name $net
-        }
+set shifts {0.5 1.0 2.0}
+for {set attempt 1} {$attempt <= [llength $shifts]} {incr attempt} {
+    set markers [route_markers $drc_report]
+    if {![llength $markers]} break
+    if {$attempt == 1} {
+        # Kept for study of the markers; the stage restarts from the Vt stage's database.
+        write_db $::env(BUILD_DIR)/5_6_patch_markers.odb
     }
-    foreach {match x0 y0 x1 y1} $boxes {
+
+    # Move the cells at the markers, with their global routes
+    global_route -start_incremental
+    set moved [move_cells_at_markers $markers [lindex $shifts [expr {$attempt - 1}]] 1.0]
+    global_route -end_incremental
+    puts "Marker cure: [dict size $moved] cells moved at [llength $markers] markers, attempt $attempt"
+
+    # Collect the signal nets of the markers, of the moved cells and of every instance near a marker
+    set nets {}
+    set near {}
+    foreach marker $markers {
+        lassign $marker x0 y0 x1 y1 names
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets $name $net
+            }
+        }
         set left [expr {round($x0 * $units) - $reach}]
         set bottom [expr {round($y0 * $units) - $reach}]
         set right [expr {round($x1 * $units) + $reach}]
@@ -194,11 +333,14 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
         foreach inst [$block getInsts] {
             set box [$inst getBBox]
             if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    dict set nets [$net getName] $net
-                }
+            dict set near [$inst getName] $inst
+        }
+    }
+    dict for {name inst} [dict merge $near $moved] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
             }
         }
     }
@@ -211,7 +353,7 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
             incr freed
         }
     }
-    puts "Routing again $freed nets near [expr {[llength $boxes] / 5}] markers, attempt $attempt"
+    puts "Marker cure: routing again $freed nets near [llength $markers] markers, attempt $attempt"
     tee -file $reports/5_6_patch_markers_$attempt.log [list detailed_route -output_drc $drc_report \
         -drc_report_iter_step 5 -droute_end_iter $route_rounds -verbose 1]
 }
