@@ -5,14 +5,14 @@ Integration notes
 the north and the matcher array to the south. The chip carries eight of them, one for each
 200 Gb/s port. The ingress port is on the north edge, the egress port on the south edge, and the
 AXI4-Lite slave, clocks, resets and test pins on the west edge. The east edge has no pins. The
-lane routes its signals on M1 to M7 and carries its power on M8 and M9, and its abstract blocks
-M1 to M9 over the whole block, so your wires must pass around it. What the ports do is specified
+lane routes its signals on M1 to M7 and carries its power on M8 and M9. Its abstract blocks M1
+to M9 over the block, so your wires must pass around it. What the ports do is specified
 in :doc:`interface`.
 
-Every figure on this page comes from the run named under its table. For now that is route-12q,
-built from the RTL of 1f86d2e, which is older than the frozen RTL. Its sign-off run ended in
-``SIGNOFF PASS``. The tables come from ``scripts/integration_tables.py`` and will be written again
-from the final run.
+Every measured figure on this page comes from route-12q, built from the RTL of 1f86d2e, which is
+older than the frozen RTL, and each table names that run. Its sign-off run ended in
+``SIGNOFF PASS``. The tables are written by ``scripts/integration_tables.py`` and will be written
+again from the final run.
 
 Pins
 ----
@@ -59,13 +59,14 @@ each clock pin, which a clock tree builder can read.
    :start-after: .. begin clocks
    :end-before: .. end clocks
 
-The port budgets below count from the mean register arrival, not from the clock pin. Your
-registers on the other side of the ingress and egress ports must therefore be clocked at the
-arrival of ``clk`` at the lane's pin plus the lane's mean insertion delay, and those on the
-AXI4-Lite port at the same point of ``ctrl_clk``. A register of yours that is clocked earlier than
-that gains setup time and loses the same amount of hold time, and one clocked later does the
-reverse. The lane keeps its own port registers within 50 ps of its mean arrival for ``clk`` and
-within 100 ps for ``ctrl_clk``, as the last column shows.
+The port budgets below count from the mean register arrival, not from the clock pin. Your registers
+on the other side of the ingress and egress ports must therefore be clocked at the arrival of
+``clk`` at the lane's pin plus the lane's mean insertion delay, and those on the AXI4-Lite port at
+the same point of ``ctrl_clk``. If a register that drives a lane input is clocked earlier than
+that, it gains setup time and loses the same amount of hold time, and a register that takes a lane
+output loses setup time instead. Either offset comes out of the time outside the lane. The lane
+keeps its own port registers within 50 ps of its mean arrival for ``clk`` and within 100 ps for
+``ctrl_clk``, as the last column shows.
 
 Port budgets
 ------------
@@ -116,8 +117,8 @@ file that it cannot find.
 The views hold nominal delays of their corner, without the 5% on-chip variation of the lane's
 sign-off, so the chip's own derates apply to them. Each view carries one clock-to-output delay, the
 longest, so hold at your registers behind the lane's outputs is not in the views. The lane's
-sign-off checks it against a minimum output delay of 0 ps, and route-12q met it by 37.7 ps at FF
-(``axil_rdata[26]``).
+sign-off checks it against a minimum output delay of 0 ps, and route-12q (earlier RTL) met it by
+37.7 ps at FF (``axil_rdata[26]``).
 
 Resets
 ------
@@ -230,10 +231,10 @@ runs ``make signoff``, then ``make handoff``, then ``scripts/check_lef.py`` and
    * - constraints
      - ``func.sdc``, ``shift.sdc``
      - copied from ``constraints/``
-     - the sign-off command's ``at_mean_arrival``, which the SDC sources to set the port delays.
-       ``urc_lane_func_slow.sdc`` and ``urc_lane_func_fast.sdc`` are the functional constraints as
-       each session read them, with the reference registers written out and without the port
-       drivers.
+     - the sign-off command's ``sdc.tcl``, which both files source for ``at_mean_arrival``, so
+       they read only where that command is installed. ``urc_lane_func_slow.sdc`` and
+       ``urc_lane_func_fast.sdc`` are the functional constraints as each session read them, with
+       the reference registers written out and without the port drivers.
 
 Every figure that involves the SRAMs rests on their typical-only views and is an estimate. That
 covers the lane's internal timing to and from the banks, which sign-off derates by 10% at those

@@ -411,7 +411,7 @@ def main():
     signoff_dir = arguments.signoff or arguments.handoff.resolve().parent.parent / "signoff" / "full"
     try:
         rows, problems = check(arguments.handoff, signoff_dir)
-    except (CheckError, OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
+    except (CheckError, OSError, ValueError, KeyError, IndexError, TypeError, tomllib.TOMLDecodeError) as error:
         print(f"liberty: {error}")
         print("LIBERTY FAIL: the check could not run")
         sys.exit(2)

@@ -282,8 +282,8 @@ def scan_table(path, caption):
                      f"``{chain['clocks'].pop()}``", f"{chain['length']:,}",
                      "inverted" if chain["length"] % 2 else "as shifted in"])
     total = sum(chain["length"] for chain in chains)
-    return rst_list_table(f"Scan chains, {total:,} flops, {caption}", ["Chain", "In", "Out", "Clock", "Flops", "Data at the output"],
-                          rows)
+    header = ["Chain", "In", "Out", "Clock", "Flops", "Data at the output"]
+    return rst_list_table(f"Scan chains, {total:,} flops, {caption}", header, rows)
 
 
 def port_timing_table(handoff_dir, signoff_dir, caption):
@@ -347,7 +347,7 @@ def main():
 
         print(f"tables: reading {arguments.build / 'scan_chains.txt'}")
         parts["scan"] = scan_table(arguments.build / "scan_chains.txt", caption)
-    except (TableError, check_liberty.CheckError, OSError, ValueError, KeyError) as error:
+    except (TableError, check_liberty.CheckError, OSError, ValueError, KeyError, IndexError, TypeError) as error:
         print(f"tables: {error}")
         print("TABLES FAIL")
         sys.exit(1)

@@ -146,6 +146,12 @@ from 3a0ec8a. route-12q was made by `make gds THREADS=14` in route-12's build fo
 stamps of every earlier stage held, so only the port stage and the final stage ran; the whole
 chain has not been rebuilt from an empty folder at 3a0ec8a.
 
+`python3 scripts/check_liberty.py build/urc_lane/handoff` compares the worst setup, hold and
+clock-to-output of each interface in the two Liberty views with the port budgets, counted from the
+mean register arrival in sign-off's report. On route-12q's views every interface passes at SS and
+FF. `scripts/integration_tables.py` writes the tables of the
+[integration notes](doc/integration.rst) from a build folder, its views and its sign-off report.
+
 | Command | What it does |
 |---|---|
 | `make synth floorplan pdn place cts grt route eco vt patch vt2 port final gds` | the flow stages, each with a checkpoint in `build/urc_lane/` |
