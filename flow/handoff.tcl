@@ -29,11 +29,6 @@ if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $handoff/urc_lane.lef
 }
 
-# Extract and write the corner's parasitics
-# ASAP7 ships one set of extraction rules, so both corners' SPEF hold the same values.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $handoff/urc_lane_$corner.spef
-
 # Write the model's constraints without port drivers
 # write_timing_model counts a port's driving cell into every arc that starts there, the clock ports' into all of
 # them, so the views are written from a copy of the SDC without set_driving_cell.
@@ -45,15 +40,19 @@ set target [open $model_sdc w]
 puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] "\n"]
 close $target
 
-# Time with the built tree and the extracted parasitics
-# The SPEF is read again after the SDC, because a load set after the parasitics is timed wrongly until then.
+# Time with the built tree and the final stage's parasitics
+# ASAP7 ships one set of extraction rules, so the final stage's SPEF serves both corners. It is read before the SDC,
+# so that the port budgets count from the routed clock arrival, and again after it, because a load set after the
+# parasitics is timed wrongly until then.
 set ::clock_tree_built 1
+read_spef $final.spef
 read_sdc $model_sdc
-read_spef $handoff/urc_lane_$corner.spef
+read_spef $final.spef
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
-# Write the corner's timing view and constraints
+# Write the corner's timing view
 write_timing_model -library_name urc_lane_$corner -cell_name urc_lane $handoff/urc_lane_$corner.lib
-write_sdc -no_timestamp $handoff/urc_lane_func_$corner.sdc
 puts "Wrote the $corner views in $handoff"
