@@ -8,11 +8,41 @@ what you need to place and connect it.
 Hand-off views
 --------------
 
-The final stage of the flow writes the routed database with its DEF, netlist and SPEF
-(``make final``), and ``make gds`` streams the GDS, all into ``build/urc_lane/``. The constraints
-are ``constraints/func.sdc`` and ``constraints/shift.sdc``. The abstract (LEF) and the timing
-views are not built yet. When they are, each timing view is written in a session with one corner
-loaded, so that the fast view keeps the fast clock-to-output.
+``make handoff`` writes the views of the final database in ``build/urc_lane/`` into
+``build/urc_lane/handoff/``. It rebuilds nothing, so run ``make gds`` or ``make signoff`` first.
+``make check-handoff`` checks the abstract against the GDS and the ports (``scripts/check_lef.py``)
+and the timing views, and ``make release`` runs ``make signoff``, ``make handoff`` and these checks
+in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``urc_lane.gds``
+     - Layout. The SRAM macros are empty cells, because the kit has no layout for them.
+   * - ``urc_lane.lef``
+     - Abstract with the signal pins on M4 to M7, the ``VDD`` and ``VSS`` straps on M8 and M9,
+       and every layer obstructed over the area that the layout occupies
+   * - ``urc_lane_slow.lib``, ``urc_lane_fast.lib``
+     - Timing models at SS and FF
+   * - ``urc_lane.v``
+     - Final netlist, without filler, decap and tap cells
+   * - ``urc_lane_slow.spef``, ``urc_lane_fast.spef``
+     - Parasitics of the final stage. ASAP7 has one set of extraction rules, so both files hold
+       the same values.
+   * - ``urc_lane_func.sdc``, ``urc_lane_shift.sdc``
+     - Constraints of the functional and scan shift modes
+   * - ``urc_lane_model.sdc``
+     - Functional constraints without port drivers, from which the timing models are written
+
+Each timing model is written in a session with only its corner loaded, so that the fast model
+keeps the fast clock-to-output. The models are written without ``set_driving_cell``, because the
+model writer adds a port driver's delay to every arc from that port (a clock port's to every arc),
+so budget the drivers at the top. The mode constraints take their port budgets from the mean
+clock arrival at the lane's registers (``at_mean_arrival`` of the sign-off command's SDC
+procedures). Read them with the netlist and parasitics loaded and ``::clock_tree_built`` set to
+1, or the budgets count from the clock pins instead.
 
 Clocks
 ------

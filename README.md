@@ -136,10 +136,14 @@ twice at its count on route-12q's repair database gave byte-identical databases.
 71193fd took their count from the command line: route-7 and route-8 ran at 14 threads, route-9
 and route-10 at 7, route-11 at 8, and place-10 and route-12 at 6 up to the first route and at
 14 from the repair stage on.
-`make handoff` writes the GDS, LEF abstract, Liberty views, netlist, SPEF and SDC into
-`build/urc_lane/handoff/`, one OpenROAD session a corner. Its script, run by hand on route-5b's
-final database, read setup -24.7 ps in the slow view and hold -9.6 ps in the fast view, as
-sign-off does. The patch stage (`flow/5_6_patch.tcl`) and the second Vt pass (`5_7_vt`) are part
+`make handoff` writes the GDS, LEF abstract, Liberty views, netlist, SPEF and SDC of the final
+database in `build/urc_lane/` into `build/urc_lane/handoff/`, one OpenROAD session a corner, and
+rebuilds nothing. Its steps, run on a copy of route-12q's final files with 4 threads, read setup
++0.8 ps in the slow view and hold +0.1 ps in the fast view, as the final stage does, and
+`scripts/check_lef.py` passed on the abstract. `make release` runs `make signoff`, then
+`make handoff` and `make check-handoff` (the abstract check and `scripts/check_liberty.py`), and
+fails if any of them fails. It has not been run, and the Liberty check has not been run on these
+views. The patch stage (`flow/5_6_patch.tcl`) and the second Vt pass (`5_7_vt`) are part
 of the default flow from da788bb; an earlier patch stage, with repeaters and gate splits, did
 not converge in the router (route-5c, route-5d). The port stage (`flow/5_8_port.tcl`) follows
 from 3a0ec8a. route-12q was made by `make gds THREADS=14` in route-12's build folder, where the
@@ -151,7 +155,9 @@ chain has not been rebuilt from an empty folder at 3a0ec8a.
 | `make synth floorplan pdn place cts grt route eco vt patch vt2 port final gds` | the flow stages, each with a checkpoint in `build/urc_lane/` |
 | `make signoff` | the full rebuild, the sign-off command and the project's checks |
 | `make checks` | the project's checks on the current build |
-| `make handoff` | the hand-off views |
+| `make handoff` | the hand-off views of the current build |
+| `make check-handoff` | the checks of the abstract and the timing views |
+| `make release` | `make signoff`, then the hand-off views and their checks |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's unit tests |
 | `make bench` | the testbench, coverage and mutants through `signoff` |
