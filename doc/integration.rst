@@ -194,47 +194,41 @@ the lane's M9 pins.
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final database into ``build/urc_lane/handoff/``, one
-OpenROAD session a corner, so that the fast view keeps the fast clock-to-output. ``make release``
-runs ``make signoff``, then ``make handoff``, then ``scripts/check_lef.py`` and
-``scripts/check_liberty.py`` on the views.
+``make handoff`` writes the views of the final database in ``build/urc_lane/`` into
+``build/urc_lane/handoff/``. It rebuilds nothing, so run ``make gds`` or ``make signoff`` first.
+``make check-handoff`` checks the abstract against the GDS and the ports (``scripts/check_lef.py``)
+and the timing views, and ``make release`` runs ``make signoff``, ``make handoff`` and these checks
+in turn.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Written by
-     - Rests on
-   * - layout
-     - ``urc_lane.gds``
-     - ``make gds``, copied by ``make handoff``
-     - The kit holds no layout of the SRAMs, so their three cells (19 instances) are empty in
-       the GDS. You must fill them with the SRAMs' own layout before you stream the chip.
-   * - abstract
-     - ``urc_lane.lef``
-     - ``write_abstract_lef`` in the slow session
-     - the routed database
-   * - timing, SS and FF
-     - ``urc_lane_slow.lib``, ``urc_lane_fast.lib``
-     - ``write_timing_model``, one session a corner
-     - the extracted wires of each session, without on-chip variation or clock uncertainty. No
-       SRAM lies on a port arc.
-   * - netlist
-     - ``urc_lane.v``
-     - the final stage, copied by ``make handoff``
-     - the routed database
-   * - parasitics, slow and fast
-     - ``urc_lane_slow.spef``, ``urc_lane_fast.spef``
-     - ``extract_parasitics`` in each session
-     - ASAP7's one set of extraction rules, so both files hold the same values
-   * - constraints
-     - ``func.sdc``, ``shift.sdc``
-     - copied from ``constraints/``
-     - the sign-off command's ``sdc.tcl``, which both files source for ``at_mean_arrival``, so
-       they read only where that command is installed. ``urc_lane_func_slow.sdc`` and
-       ``urc_lane_func_fast.sdc`` are the functional constraints as each session read them, with
-       the reference registers written out and without the port drivers.
+   * - File
+     - Contents
+   * - ``urc_lane.gds``
+     - Layout. The SRAM macros are empty cells, because the kit has no layout for them.
+   * - ``urc_lane.lef``
+     - Abstract with the signal pins on M4 to M7, the ``VDD`` and ``VSS`` straps on M8 and M9,
+       and every layer obstructed over the area that the layout occupies
+   * - ``urc_lane_slow.lib``, ``urc_lane_fast.lib``
+     - Timing models at SS and FF
+   * - ``urc_lane.v``
+     - Final netlist, without filler, decap and tap cells
+   * - ``urc_lane_slow.spef``, ``urc_lane_fast.spef``
+     - Parasitics of the final stage. ASAP7 has one set of extraction rules, so both files hold
+       the same values.
+   * - ``urc_lane_func.sdc``, ``urc_lane_shift.sdc``
+     - Constraints of the functional and scan shift modes
+   * - ``urc_lane_model.sdc``
+     - Functional constraints without port drivers, from which the timing models are written
+
+Each timing model is written in a session with only its corner loaded, so that the fast model
+keeps the fast clock-to-output. The models are written without ``set_driving_cell``, because the
+model writer adds a port driver's delay to every arc from that port (a clock port's to every arc),
+so budget the drivers at the top. The mode constraints take their port budgets from the mean
+clock arrival at the lane's registers (``at_mean_arrival`` of the sign-off command's SDC
+procedures). Read them with the netlist and parasitics loaded and ``::clock_tree_built`` set to
+1, or the budgets count from the clock pins instead.
 
 Every figure that involves the SRAMs rests on their typical-only views and is an estimate. That
 covers the lane's internal timing to and from the banks, which sign-off derates by 10% at those
@@ -242,8 +236,8 @@ pins, its power and its IR drop. The port timing, the pins and the clock inserti
 involve them.
 
 The route-12q views on this page were written by the steps of ``flow/handoff.tcl`` from
-route-12q's final database, one OpenROAD session a corner, and ``scripts/check_liberty.py``
-passed on them. ``make handoff`` and ``make release`` were not run for this page. No timing view
+route-12q's final database, one OpenROAD session a corner, and ``scripts/check_lef.py`` and
+``scripts/check_liberty.py`` passed on them. ``make release`` was not run for this page. No timing view
 is written at TT, so the clock tree path at TT is not given. The IR drop was computed with the
 power at TT only, and the drop at SS and FF was not measured. The lane has not been timed flat
 inside the chip.
