@@ -163,17 +163,16 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
     }
 }
 
-# Move the cells at markers that the router leaves, and route their nets again
-# On route-13 a spacing marker on M3, between a signal wire and a VSS via pad of the supply stripes, held from round 13
-# of this route to round 53. Freeing the wires of the 397 signal nets within 3 um of it and routing them again, over
-# every other wire, gave the same marker: the wire reaches a pin of a cell that lies under the stripes' via column,
-# and no route of the same nets to the same pins avoids the pad. So each cell with a pin of a marker's signal net
-# within 1 um of the marker moves to the nearest free place in its row at least `shift` um away (0.5, 1 and 2 um in
-# the three attempts), or in a neighbouring row, the global routes of its nets follow, and the router lays again the
-# wires of its nets and of every signal net with a pin within 3 um of the marker, keeping all others. A clean route
-# leaves an empty report, so this does nothing. The second Vt pass and the port stage time the moved cells.
+# Keep the wires off the supply shapes at markers that the router leaves
+# On route-13 a spacing marker on M3, between a signal wire and the M3 pad of a VSS via stack under an M5 stripe,
+# held from round 13 of this route to round 53. The pads stand off the M3 tracks, and the net's global route passes
+# the stripe there, so routing its nets again, or moving the load beside the marker by 0.5 um, gave the same wire.
+# Each marker's layer is therefore blocked over the marker's box grown by `keep_out` um (0.1, 0.2 and 0.4 um in the
+# three attempts), the wires of its nets and of every signal net with a pin within 3 um of it are freed, and the
+# router lays them again over all other wires. The blockages are removed after the route. A clean route leaves an
+# empty report, so this does nothing.
 
-# Markers of a report from detailed_route, each as {x0 y0 x1 y1 nets} in um
+# Markers of a report from detailed_route, each as {layer x0 y0 x1 y1 nets} in um
 proc route_markers {report} {
     if {![file exists $report]} {
         return {}
@@ -183,125 +182,21 @@ proc route_markers {report} {
     close $handle
     set markers {}
     foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
-        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $entry -> x0 y0 x1 y1]} {
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $entry -> \
+            x0 y0 x1 y1 layer]} {
             error "route_markers: no bbox in the entry '[string trim $entry]' of $report"
         }
         set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $entry] { set name }]
-        lappend markers [list $x0 $y0 $x1 $y1 $nets]
+        lappend markers [list $layer $x0 $y0 $x1 $y1 $nets]
     }
     return $markers
-}
-
-# The nearest free, site-aligned place for inst at least min_shift um to its left or right, in its own row or one next
-# to it; a move up or down alone would leave its pins under the same via column. Returns {x y orient} in database units, or an empty list when nothing within reach um is free.
-proc free_place_near {inst min_shift reach} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    lassign [$inst getLocation] ix iy
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set min_step [expr {round($min_shift * $dbu)}]
-    set span [expr {round($reach * $dbu)}]
-    set best {}
-    set best_cost 0
-    set nearby {}
-    foreach other [$block getInsts] {
-        if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} continue
-        set obox [$other getBBox]
-        if {[$obox yMax] <= $iy - $height || [$obox yMin] >= $iy + 2 * $height} continue
-        if {[$obox xMax] < $ix - $span - $width || [$obox xMin] > $ix + $span + $width} continue
-        lappend nearby [list [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]
-    }
-    foreach blockage [$block getBlockages] {
-        if {[$blockage isSoft]} continue
-        set bbox [$blockage getBBox]
-        lappend nearby [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
-    }
-    foreach row [$block getRows] {
-        set rbox [$row getBBox]
-        if {[$rbox yMin] < $iy - $height || [$rbox yMin] > $iy + $height} continue
-        if {[$rbox xMax] < $ix - $span || [$rbox xMin] > $ix + $span} continue
-        set same [expr {[$rbox yMin] == $iy}]
-        set dy [expr {abs([$rbox yMin] - $iy)}]
-        set pitch [$row getSpacing]
-        # Cells and blockages that take sites of this row near the cell
-        set taken {}
-        foreach box $nearby {
-            lassign $box lo bottom hi top
-            if {$top <= [$rbox yMin] || $bottom >= [$rbox yMax]} continue
-            lappend taken [list $lo $hi]
-        }
-        set first [expr {[$rbox xMin] + (($ix - $span - [$rbox xMin]) / $pitch) * $pitch}]
-        if {$first < [$rbox xMin]} {
-            set first [$rbox xMin]
-        }
-        for {set x $first} {$x + $width <= [$rbox xMax] && $x <= $ix + $span} {incr x $pitch} {
-            set dx [expr {abs($x - $ix)}]
-            if {$dx < $min_step} continue
-            set cost [expr {$dx + $dy}]
-            if {[llength $best] && $cost >= $best_cost} continue
-            set free 1
-            foreach interval $taken {
-                lassign $interval lo hi
-                if {$x < $hi && $x + $width > $lo} {
-                    set free 0
-                    break
-                }
-            }
-            if {!$free} continue
-            set orient [expr {$same ? [$inst getOrient] : [$row getOrient]}]
-            set best [list $x [$rbox yMin] $orient]
-            set best_cost $cost
-        }
-    }
-    return $best
-}
-
-proc move_cells_at_markers {markers shift pin_reach} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set moved {}
-    foreach marker $markers {
-        lassign $marker x0 y0 x1 y1 names
-        foreach name $names {
-            set net [$block findNet $name]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[dict exists $moved [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-                if {[[$inst getMaster] isBlock]} continue
-                lassign [$iterm getAvgXY] found px py
-                if {!$found} continue
-                set px [expr {$px / double($dbu)}]
-                set py [expr {$py / double($dbu)}]
-                set gx [expr {$px < $x0 ? $x0 - $px : ($px > $x1 ? $px - $x1 : 0.0)}]
-                set gy [expr {$py < $y0 ? $y0 - $py : ($py > $y1 ? $py - $y1 : 0.0)}]
-                if {hypot($gx, $gy) > $pin_reach} continue
-                set place [free_place_near $inst $shift 10.0]
-                if {![llength $place]} {
-                    puts "Marker cure: no free place within 10 um for [$inst getName]"
-                    continue
-                }
-                lassign [$inst getLocation] ox oy
-                lassign $place x y orient
-                $inst setOrient $orient
-                $inst setLocation $x $y
-                dict set moved [$inst getName] $inst
-                puts [format "Marker cure: %s (%s, pin %s of %s) moved from (%.3f, %.3f) to (%.3f, %.3f) um" \
-                    [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] $name \
-                    [expr {$ox / double($dbu)}] [expr {$oy / double($dbu)}] \
-                    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-            }
-        }
-    }
-    return $moved
 }
 
 set drc_report $reports/5_6_patch_drc.rpt
 set units [$block getDbUnitsPerMicron]
 set reach [expr {round(3.0 * $units)}]
-set shifts {0.5 1.0 2.0}
-for {set attempt 1} {$attempt <= [llength $shifts]} {incr attempt} {
+set keep_outs {0.1 0.2 0.4}
+for {set attempt 1} {$attempt <= [llength $keep_outs]} {incr attempt} {
     set markers [route_markers $drc_report]
     if {![llength $markers]} break
     if {$attempt == 1} {
@@ -309,17 +204,25 @@ for {set attempt 1} {$attempt <= [llength $shifts]} {incr attempt} {
         write_db $::env(BUILD_DIR)/5_6_patch_markers.odb
     }
 
-    # Move the cells at the markers, with their global routes
-    global_route -start_incremental
-    set moved [move_cells_at_markers $markers [lindex $shifts [expr {$attempt - 1}]] 1.0]
-    global_route -end_incremental
-    puts "Marker cure: [dict size $moved] cells moved at [llength $markers] markers, attempt $attempt"
-
-    # Collect the signal nets of the markers, of the moved cells and of every instance near a marker
-    set nets {}
-    set near {}
+    # Block each marker's layer around it
+    set keep_out [expr {round([lindex $keep_outs [expr {$attempt - 1}]] * $units)}]
+    set blockages {}
     foreach marker $markers {
-        lassign $marker x0 y0 x1 y1 names
+        lassign $marker layer_name x0 y0 x1 y1
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+            puts "Marker cure: no routing layer $layer_name to block at ($x0, $y0)"
+            continue
+        }
+        lappend blockages [odb::dbObstruction_create $block $layer \
+            [expr {round($x0 * $units) - $keep_out}] [expr {round($y0 * $units) - $keep_out}] \
+            [expr {round($x1 * $units) + $keep_out}] [expr {round($y1 * $units) + $keep_out}]]
+    }
+
+    # Collect the signal nets of the markers and of every instance near one
+    set nets {}
+    foreach marker $markers {
+        lassign $marker layer_name x0 y0 x1 y1 names
         foreach name $names {
             set net [$block findNet $name]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -333,14 +236,11 @@ for {set attempt 1} {$attempt <= [llength $shifts]} {incr attempt} {
         foreach inst [$block getInsts] {
             set box [$inst getBBox]
             if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
-            dict set near [$inst getName] $inst
-        }
-    }
-    dict for {name inst} [dict merge $near $moved] {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set nets [$net getName] $net
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set nets [$net getName] $net
+                }
             }
         }
     }
@@ -353,9 +253,15 @@ for {set attempt 1} {$attempt <= [llength $shifts]} {incr attempt} {
             incr freed
         }
     }
-    puts "Marker cure: routing again $freed nets near [llength $markers] markers, attempt $attempt"
+    puts "Marker cure: [llength $blockages] layers blocked [lindex $keep_outs [expr {$attempt - 1}]] um around\
+        [llength $markers] markers, $freed nets routed again, attempt $attempt"
     tee -file $reports/5_6_patch_markers_$attempt.log [list detailed_route -output_drc $drc_report \
         -drc_report_iter_step 5 -droute_end_iter $route_rounds -verbose 1]
+
+    # Remove the blockages
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
 }
 
 # Fill the free sites again and check
