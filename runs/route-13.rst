@@ -150,6 +150,35 @@ OA222 loads between x = 55.1 and 62.5 um. One load, ``_099352_`` (OA222x2, pin B
 56.32 to 56.97 um and y = 90.72 to 90.99 um, under the marker. The marker sits in a dense block of
 OA222x2 cells, 0.02 um below the row edge at y = 91.26 um, where the VSS shape on M3 is. Routing
 the same nets again gave the same wire, so attempts 2 and 3 can only repeat it, and the stage then
-stops on its marker check. The cure has to move that wire's pin or the cells around it. A
-scripted step that moves the cells with pins within 1 um of a marker left by a few sites, and
-routes their nets again, is the next change to try. It was not written in this session.
+stops on its marker check.
+
+Moving the load did not help. From 4162004 the patch stage moved each cell with a pin of a
+marker's net within 1 um of the marker to the nearest free place 0.5 um aside (then 1 and 2 um),
+and routed its nets and those near the marker again. Run on route-13 from the Vt stage's
+database, it moved ``_099352_`` from (56.322, 90.720) to (56.862, 90.450) um. The route of 390
+nets then ended at 1 violation after 30 rounds, and it was the same marker at the same place. The
+second attempt moved the cell again, and the run was stopped there. The stage had saved its
+database with the marker (``5_6_patch_markers.odb``), and its wires show the cause. The net comes
+up M3 at x = 56.529 um, on the track just east of an M5 VSS stripe (x = 56.400 to 56.520 um),
+and turns onto M2 at y = 91.215 um, just under the VSS rail. The M3 pad of the stripe's via stack
+on that rail stands off the M3 tracks, and the wire's via at the turn comes within the spacing of
+it. The net's global route crosses the stripe there on its way to other loads, so the wire comes
+back to the same place whatever the load's position.
+
+From 0ac8db7 the patch stage blocks the marker's layer over the marker's box grown by 0.1 um
+(0.2 and 0.4 um in later attempts), frees the wires of the marker's nets and of every signal net
+with a pin within 3 um, routes them again, and removes the blockages. A scratch session that ran
+these steps on the saved marker database, at 12 threads, routed the 397 nets with no violation in
+14 rounds::
+
+    7219  1809  1434  563  190  96  76  76  15 ... 2  2  0
+    markers left: 0
+
+A similar marker at the next VSS pad up (56.505, 92.896) appeared in round 10 and was gone by the
+end.
+
+The patch stage of 0ac8db7 was started on route-13 from the Vt stage's database at 22:51, while
+the rebuild from an empty folder (``runs/clean-1.rst``) ran its repair stage beside it. The two
+detailed routes shared 15 cores and left 4 GB of 47 free, and route-13's router reached only its
+third round in 38 minutes. The rebuild had by then repeated route-13's placement, tree and global
+route figures exactly, so route-13 was stopped, and the rebuild carries the closure on from here.

@@ -1,0 +1,89 @@
+clean-1: make signoff from an empty build folder on the frozen RTL
+==================================================================
+
+clean-1 is the rebuild that ``make signoff`` makes of the frozen RTL of 7bf0045 from a fresh
+clone, with ``build/`` linked to an empty folder outside the checkout. It was started at 20:42 on
+4162004 (the clone, made at 275df8a, was fast-forwarded to it just before), as written, with no
+argument. Every stage ran at the thread count that ``flow/flow.mk``
+fixes for it (8, and 12 for the route, repair and patch stages; Yosys on one). A first start at
+20:35 on 275df8a was stopped during placement, once the patch stage had changed, and its folder
+was emptied.
+
+The checkout did not stand still during the run. At 22:47, while the repair stage ran, it was
+fast-forwarded to 0ac8db7, whose patch stage blocks the layer around a marker that the
+route leaves (``runs/route-13.rst``). Between the two commits the only flow input that changed is
+``flow/5_6_patch.tcl``. The Makefile's ``handoff``, ``check-handoff`` and ``release`` targets and
+``flow/handoff.tcl`` changed too, and ``make signoff`` uses neither. Every stage before the patch
+stage therefore ran on inputs that are the same at both commits, and the patch stage and all after
+it ran on 0ac8db7. ``runs/signoff.csv`` held route-12q's figures throughout, so the ``record``
+check of this run compares the new layout with the old one and cannot pass.
+
+Stages
+------
+
+Setup at SS and hold at FF, as each stage's script reports them, with the run's wall-clock times.
+The repair stage ran beside another routing job on the same 15 cores until 23:29.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - End
+     - Setup WNS / TNS (ps)
+     - Hold at FF (ps)
+     - Cells, utilization, markers
+   * - synthesis
+     - 20:45
+     -
+     -
+     - 64,202 (14,383 flops, 129 clock gates)
+   * - floorplan, grid
+     - 20:46
+     -
+     -
+     - 438.912 x 110.160 um core, 47.8%
+   * - placement
+     - 20:54
+     - -49.5 / -858.2
+     - -13.6
+     - 74,361, 51.1%
+   * - clock tree
+     - 21:22
+     - -83.2 / -20,095.8
+     - -4.7
+     - 88,405, 54.3%
+   * - global route
+     - 21:48
+     - -118.7 / -25,174.7
+     - +6.1
+     - 89,040, 54.5%, no overflow
+   * - first route (8 rounds), extracted
+     - 22:31
+     - -141.7 / -29,932.1
+     - -15.0
+     - 71 markers
+   * - repair stage, second route
+     - 23:44
+     -
+     -
+     - 92,474, 55.2%, 0 markers after 29 rounds
+   * - Vt stage, fresh timing
+     - 23:45
+     - +6.9 / 0
+     - +6.3
+     - SLVT 3,811 (4.1%)
+
+The router's end-of-round counts::
+
+    first route    50938  14630  13032  1228  327  188  114  102  71
+    repair stage   51807  14383  12982  1565  451  183  92  90  90  13  13  8  8  4  4  4  1  1  1  0
+
+These are route-13's figures to the digit. The databases of the first route, the repair stage and
+the Vt stage are byte-identical to route-13's (MD5 e6280eb9847c, 800920ba6908 and 8f497e03bdf7
+for their first 48 bits), as are the netlist of synthesis and the databases of the floorplan and
+the grid. The placement databases differ in their bytes but not in any figure that the stage
+reports. route-13's stages up to placement had been copied from another clone, so this also shows
+that those copies were what the flow builds.
+
+The Vt stage's last report reads -1,096.6 ps, as on route-13; fresh timing of the same database
+reads +6.9 ps (``runs/route-13.rst``).
