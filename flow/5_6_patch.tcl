@@ -163,129 +163,15 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
     }
 }
 
-# Keep the wires off the supply shapes at markers that the router leaves
-# On route-13 a spacing marker on M3, between a signal wire and the M3 pad of a VSS via stack under an M5 stripe,
-# held from round 13 of this route to round 53. The pads stand off the M3 tracks, and the net's global route passes
-# the stripe there, so routing its nets again, or moving the load beside the marker by 0.5 um, gave the same wire.
-# Each marker's layer is therefore blocked over the marker's box grown by `keep_out` um (0.1, 0.2 and 0.4 um in the
-# three attempts), the wires of its nets and of every signal net with a pin within 3 um of it are freed, and the
-# router lays them again over all other wires. The blockages are removed after the route. A clean route leaves an
-# empty report, so this does nothing.
-
-# Markers of a report from detailed_route, each as {layer x0 y0 x1 y1 nets} in um
-proc route_markers {report} {
-    if {![file exists $report]} {
-        return {}
-    }
-    set handle [open $report]
-    set text [read $handle]
-    close $handle
-    set markers {}
-    foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
-        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $entry -> \
-            x0 y0 x1 y1 layer]} {
-            error "route_markers: no bbox in the entry '[string trim $entry]' of $report"
-        }
-        set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $entry] { set name }]
-        lappend markers [list $layer $x0 $y0 $x1 $y1 $nets]
-    }
-    return $markers
+# Finish the stage, or leave the markers to sessions of their own
+# The router reads the design from the database once a session, so a blockage added after the first detailed_route
+# goes unseen: on clean-1 the route around the marker with a blockage repeated the counts of the route without one.
+# Where markers are left, the stage saves its database and make runs flow/5_6_cure.tcl on it in fresh sessions.
+source $::env(FLOW_DIR)/markers.tcl
+set markers [route_markers $reports/5_6_patch_drc.rpt]
+if {[llength $markers]} {
+    write_db $::env(BUILD_DIR)/5_6_patch_markers.odb
+    puts "5_6_patch: [llength $markers] markers left for the cure sessions"
+} else {
+    finish_patch $reports
 }
-
-set drc_report $reports/5_6_patch_drc.rpt
-set units [$block getDbUnitsPerMicron]
-set reach [expr {round(3.0 * $units)}]
-set keep_outs {0.1 0.2 0.4}
-for {set attempt 1} {$attempt <= [llength $keep_outs]} {incr attempt} {
-    set markers [route_markers $drc_report]
-    if {![llength $markers]} break
-    if {$attempt == 1} {
-        # Kept for study of the markers; the stage restarts from the Vt stage's database.
-        write_db $::env(BUILD_DIR)/5_6_patch_markers.odb
-    }
-
-    # Block each marker's layer around it
-    set keep_out [expr {round([lindex $keep_outs [expr {$attempt - 1}]] * $units)}]
-    set blockages {}
-    foreach marker $markers {
-        lassign $marker layer_name x0 y0 x1 y1
-        set layer [[ord::get_db_tech] findLayer $layer_name]
-        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
-            puts "Marker cure: no routing layer $layer_name to block at ($x0, $y0)"
-            continue
-        }
-        lappend blockages [odb::dbObstruction_create $block $layer \
-            [expr {round($x0 * $units) - $keep_out}] [expr {round($y0 * $units) - $keep_out}] \
-            [expr {round($x1 * $units) + $keep_out}] [expr {round($y1 * $units) + $keep_out}]]
-    }
-
-    # Collect the signal nets of the markers and of every instance near one
-    set nets {}
-    foreach marker $markers {
-        lassign $marker layer_name x0 y0 x1 y1 names
-        foreach name $names {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set nets $name $net
-            }
-        }
-        set left [expr {round($x0 * $units) - $reach}]
-        set bottom [expr {round($y0 * $units) - $reach}]
-        set right [expr {round($x1 * $units) + $reach}]
-        set top [expr {round($y1 * $units) + $reach}]
-        foreach inst [$block getInsts] {
-            set box [$inst getBBox]
-            if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    dict set nets [$net getName] $net
-                }
-            }
-        }
-    }
-
-    # Destroy their wires and route in detail again
-    set freed 0
-    dict for {name net} $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr freed
-        }
-    }
-    puts "Marker cure: [llength $blockages] layers blocked [lindex $keep_outs [expr {$attempt - 1}]] um around\
-        [llength $markers] markers, $freed nets routed again, attempt $attempt"
-    tee -file $reports/5_6_patch_markers_$attempt.log [list detailed_route -output_drc $drc_report \
-        -drc_report_iter_step 5 -droute_end_iter $route_rounds -verbose 1]
-
-    # Remove the blockages
-    foreach blockage $blockages {
-        odb::dbObstruction_destroy $blockage
-    }
-}
-
-# Fill the free sites again and check
-set fill_cells {}
-foreach flavor {L R SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${cell}_ASAP7_75t_$flavor
-    }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-check_supply_pins
-set markers 0
-if {[file exists $reports/5_6_patch_drc.rpt]} {
-    set handle [open $reports/5_6_patch_drc.rpt]
-    set markers [regexp -all -line {^violation type} [read $handle]]
-    close $handle
-}
-puts "5_6_patch DRC markers: $markers"
-if {$markers} {
-    write_db $::env(BUILD_DIR)/5_6_patch_unclean.odb
-    error "5_6_patch: the detailed route ends with $markers violations"
-}
-report_utilization 5_6_patch
-# Extraction drops the router's patches, so the second Vt pass extracts and times the patched wires.
-write_db $::env(BUILD_DIR)/5_6_patch.odb

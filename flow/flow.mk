@@ -82,6 +82,9 @@ HOT_STRETCH ?= 0
 HOT_MARGIN ?= 5
 HOT_PAD ?= 2
 
+# Blockages around the markers that the patch stage's route leaves, in um, one fresh session each
+CURE_KEEP_OUTS ?= 0.1 0.2 0.4
+
 export FIRST_ROUTE_ROUNDS HOT_MIN_MARKERS HOT_REACH_X HOT_REACH_Y HOT_STRETCH HOT_MARGIN HOT_PAD
 export SETUP_MARGIN_PS HOLD_MARGIN_PS
 
@@ -146,7 +149,7 @@ $(BUILD_DIR)/5_5_vt.stamp: $(BUILD_DIR)/5_4_eco.odb FORCE
 # The repair stage's SPEF, which the patch stage also reads, stays out of the stamp: its header carries the time of
 # extraction, and it follows from the repair stage's database.
 $(BUILD_DIR)/5_6_patch.stamp: $(BUILD_DIR)/5_5_vt.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/5_5_vt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/rename.tcl $(FLOW_DIR)/5_6_patch.tcl $(SDC_FILE),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(PATCH_THREADS))
+	$(call content_stamp,$(BUILD_DIR)/5_5_vt.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/rename.tcl $(FLOW_DIR)/5_6_patch.tcl $(FLOW_DIR)/markers.tcl $(FLOW_DIR)/5_6_cure.tcl $(SDC_FILE),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(CURE_KEEP_OUTS) $(PATCH_THREADS))
 
 $(BUILD_DIR)/5_7_vt.stamp: $(BUILD_DIR)/5_6_patch.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/5_6_patch.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/5_5_vt.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILE),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(EXTRACT_THREADS) $(VT2_THREADS))
@@ -197,8 +200,21 @@ $(BUILD_DIR)/5_5_vt.odb: $(BUILD_DIR)/5_5_vt.stamp
 		$(OPENROAD) -threads $(EXTRACT_THREADS) -log $(BUILD_DIR)/5_4_eco_extract.log $(FLOW_DIR)/extract.tcl
 	$(OPENROAD) -threads $(VT_THREADS) -log $(BUILD_DIR)/5_5_vt.log $(FLOW_DIR)/5_5_vt.tcl
 
+# The patch stage writes its database when its route ends clean, and otherwise leaves the markers to cure sessions,
+# each of which writes the database once its own route is clean.
 $(BUILD_DIR)/5_6_patch.odb: $(BUILD_DIR)/5_6_patch.stamp
+	rm -f $@ $(BUILD_DIR)/5_6_patch_markers.odb $(BUILD_DIR)/5_6_patch_cure_*.odb
 	$(OPENROAD) -threads $(PATCH_THREADS) -log $(BUILD_DIR)/5_6_patch.log $(FLOW_DIR)/5_6_patch.tcl
+	@source=$(BUILD_DIR)/5_6_patch_markers.odb; attempt=0; \
+	for keep_out in $(CURE_KEEP_OUTS); do \
+		test -f $@ && break; \
+		attempt=$$((attempt + 1)); \
+		echo "Marker cure $$attempt: blockages of $$keep_out um on $$source"; \
+		CURE_SOURCE=$$source CURE_TARGET=$(BUILD_DIR)/5_6_patch_cure_$$attempt.odb CURE_KEEP_OUT=$$keep_out \
+			$(OPENROAD) -threads $(PATCH_THREADS) -log $(BUILD_DIR)/5_6_cure_$$attempt.log $(FLOW_DIR)/5_6_cure.tcl || exit 1; \
+		source=$(BUILD_DIR)/5_6_patch_cure_$$attempt.odb; \
+	done; \
+	test -f $@ || { echo "5_6_patch: markers are left after $$attempt cure sessions"; exit 1; }
 
 $(BUILD_DIR)/5_7_vt.odb: $(BUILD_DIR)/5_7_vt.stamp
 	EXTRACT_DB=$(BUILD_DIR)/5_6_patch.odb EXTRACT_SPEF=$(BUILD_DIR)/5_6_patch.spef \
