@@ -87,3 +87,27 @@ that those copies were what the flow builds.
 
 The Vt stage's last report reads -1,096.6 ps, as on route-13; fresh timing of the same database
 reads +6.9 ps (``runs/route-13.rst``).
+
+Patch stage
+-----------
+
+The patch stage of 0ac8db7 repeated route-13's route to the digit and held the same M3 marker
+from round 13 to round 30. Its database at that point (``5_6_patch_markers.odb``) is
+byte-identical to the one that route-13's patch stage saved on 4162004 (MD5 60a372b6f8c1). The
+stage then blocked M3 0.1 um around the marker, freed the 397 nets and routed them again in the
+same OpenROAD session. The router's counts were those of route-13's attempt without a blockage::
+
+    with the blockage, same session     7243  1822  1348  643  300  183  120
+    without a blockage (route-13)       7243  1822  1348  643  300  183  120  77  77  7 ... 1
+    with the blockage, fresh session    7219  1809  1434  563  190   96   76  76  15 ... 2  2  0
+
+The router builds its own copy of the design at the first ``detailed_route`` of a session and
+takes only later changes to cells and nets from the database, so a blockage added after that
+first route goes unseen. The run was stopped at 00:47 in its first cure attempt, since the later
+attempts could only repeat it, and ``make signoff`` ended there without a GDS.
+
+From 77bd3d3 the patch stage saves its database when markers are left, and make runs
+``flow/5_6_cure.tcl`` on it in a fresh session for each blockage size (0.1, 0.2 and 0.4 um),
+until one ends clean and writes the stage's database. The build folder of clean-1 was then
+carried on with ``make gds`` on 77bd3d3 from the patch stage, whose stamp had changed. From that
+point the build is no longer a rebuild from an empty folder in one ``make signoff``.

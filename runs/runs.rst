@@ -470,11 +470,21 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - :doc:`route-12`
    * - route-13
      - 7bf0045 RTL, flow of 12a0d89 (pinned threads, 5 ps margins)
-     - repair stage routed clean (0 markers, 29 rounds); Vt stage; patch stage's route held at 1 violation from round 13 and was stopped in round 53; patch stage again on 33d67c0: the same marker after 30 rounds and after routing its 397 nearby nets again
+     - repair stage routed clean (0 markers, 29 rounds); Vt stage; the patch stage's route held 1 M3 spacing marker at a VSS via pad from round 13, through routing its 397 nearby nets again (33d67c0) and moving the load beside it (4162004); stopped
      - +6.9 (Vt stage, fresh timing)
      - 0
      - +6.3 (FF), +11.7 (SS)
      - 0
-     - 0
+     - 1 (patch stage)
      - 13,739 (after the repair stage)
      - :doc:`route-13`
+   * - clean-1
+     - 7bf0045 RTL; ``make signoff`` from an empty folder on 4162004, checkout moved to 0ac8db7 before the patch stage
+     - byte-identical to route-13 through the Vt stage; the patch stage's blockage around the marker went unseen in the stage's own session (same counts as without); stopped at 00:47; carried on from the patch stage by ``make gds`` on 77bd3d3 (cure in fresh sessions)
+     - +6.9 (Vt stage, fresh timing)
+     - 0
+     - +6.3 (FF), +11.7 (SS)
+     - 0
+     - 1 (patch stage, before the cure)
+     - 13,739 (after the repair stage)
+     - :doc:`clean-1`
