@@ -96,14 +96,16 @@ The physical figures in this table are those of route-12q, on the earlier RTL of
 the row names another run; the throughput row is on the frozen RTL of 7bf0045. The runs on 7d87fcb
 (route-7 to route-11) did not finish their second detailed route; their records are in `runs/`.
 
-route-13 builds 7bf0045 at the pinned thread counts and margins (`runs/route-13.rst`). When this
-was written, its repair stage had routed clean (0 markers, 92,474 cells, 55.2% of the core), its Vt
-stage read setup +6.9 ps at SS and hold +6.3 ps at FF and +11.7 ps at SS, and its patch stage's
-route of the whole lane held at 1 violation from round 13 and was stopped in round 53. The patch
-stage now stops at 30 rounds and routes again the nets around a marker left (33d67c0). On
-route-13 that left the same marker, in a dense block of OA222x2 cells at a VSS shape on M3, so
-route-13 stops at the patch stage until a step that moves the cells at the marker is added. Those are the flow's own figures, not sign-off's. No `signoff run` has been made on
-7bf0045's layout, and `make signoff` has not been run from an empty folder on it.
+route-13 and clean-1 build 7bf0045 at the pinned thread counts and margins (`runs/route-13.rst`,
+`runs/clean-1.rst`). clean-1 is `make signoff` from an empty folder. It repeated route-13 to the
+byte through the Vt stage, whose fresh timing reads setup +6.9 ps at SS and hold +6.3 ps at FF
+and +11.7 ps at SS, with 92,474 cells at 55.2% of the core. Both runs' patch stage left one M3
+spacing marker at a VSS via pad that neither routing the nets around it again nor moving the
+load beside it removed. A blockage of the layer around the marker cleared it, but only in a fresh
+OpenROAD session, so from 77bd3d3 make runs that cure in sessions of its own. clean-1 stopped at
+the patch stage, and its build folder was carried on from there with `make gds` on 77bd3d3. Those
+are the flow's own figures, not sign-off's. No `signoff run` has been made on 7bf0045's layout,
+and `make signoff` has not yet passed from an empty folder on it.
 
 Figures that involve the SRAM macros rest on their typical-only timing views and are estimates.
 
@@ -142,15 +144,15 @@ rebuilds nothing. Its steps, run on a copy of route-12q's final files with 4 thr
 +0.8 ps in the slow view and hold +0.1 ps in the fast view, as the final stage does, and
 `scripts/check_lef.py` passed on the abstract. `make release` runs `make signoff`, then
 `make handoff` and `make check-handoff` (the abstract check and `scripts/check_liberty.py`), and
-fails if any of them fails. It has not been run, and the Liberty check has not been run on these
-views. The patch stage (`flow/5_6_patch.tcl`) and the second Vt pass (`5_7_vt`) are part
+fails if any of them fails. It has not been run. On the same views `scripts/check_liberty.py`
+passes every interface at SS and FF. The patch stage (`flow/5_6_patch.tcl`) and the second Vt pass (`5_7_vt`) are part
 of the default flow from da788bb; an earlier patch stage, with repeaters and gate splits, did
 not converge in the router (route-5c, route-5d). The port stage (`flow/5_8_port.tcl`) follows
 from 3a0ec8a. route-12q was made by `make gds THREADS=14` in route-12's build folder, where the
 stamps of every earlier stage held, so only the port stage and the final stage ran; the whole
 chain has not been rebuilt from an empty folder at 3a0ec8a.
 
-`python3 scripts/check_liberty.py build/urc_lane/handoff` compares the worst setup, hold and
+`$PYTHON_EXE scripts/check_liberty.py build/urc_lane/handoff` compares the worst setup, hold and
 clock-to-output of each interface in the two Liberty views with the port budgets, counted from the
 mean register arrival in sign-off's report. On route-12q's views every interface passes at SS and
 FF. `scripts/integration_tables.py` writes the tables of the
