@@ -111,3 +111,52 @@ From 77bd3d3 the patch stage saves its database when markers are left, and make 
 until one ends clean and writes the stage's database. The build folder of clean-1 was then
 carried on with ``make gds`` on 77bd3d3 from the patch stage, whose stamp had changed. From that
 point the build is no longer a rebuild from an empty folder in one ``make signoff``.
+
+Cure, last stages and sign-off
+------------------------------
+
+On 77bd3d3 the patch stage's own route repeated the earlier counts, saved the marker database
+(byte-identical again, MD5 60a372b6f8c1), and make ran the first cure session on it. That session
+repeated the scratch session's counts exactly and ended clean::
+
+    7219  1809  1434  563  190  96  76  76  15  15  15  2  2  0
+    5_6_patch DRC markers: 0
+    5_6_patch utilization: 55.2% (92502 cells, 13743 um2, macros 12968 um2, core 48351 um2)
+
+The GDS was written at 02:13. The new wires cost the egress port's path to the clock gates of
+the read-out 11.6 ps, and the second Vt pass found nothing to swap on it, since every cell of the
+path is already SLVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at SS (ps)
+     - Hold at FF (ps)
+     - Hold at SS (ps)
+   * - patch stage, before its edits
+     - +6.9 / 0
+     - +6.3
+     - +11.7
+   * - second Vt pass (14 cells to SLVT)
+     - -4.7 / -31.9
+     - +6.4
+     - +10.8
+   * - port stage, final stage
+     - -4.7 / -31.9
+     - +6.4
+     - +10.8
+
+``signoff run signoff/urc_lane.toml --record`` on this database fails ``slack``::
+
+    FAIL  slack        35 of 36 items passed, 385 s
+            fail setup/func/SS: -0.017464 ns (at least 0), out_ready to u_readout.u_egress_gate.u_icg_split12/ENA; 26 of 32719 endpoints miss, by 0.2386 ns in all
+
+Sign-off reads the same path 12.8 ps worse than the flow does. All 26 endpoints are enables of the
+read-out's egress clock gates, reached from ``out_ready`` through the hold buffer ``hold33780``
+(HB4xp67, 162.9 ps at SS). In the flow's timing the paths through that buffer have 87.8 ps of hold
+slack at FF, of which the buffer gives 84.4 ps, so it holds far more delay than hold needs. The
+fix to try is a scripted step that sizes such hold buffers down where setup fails through them
+and hold keeps its margin. It was not written in this session. Because this database is not
+closed, its recorded figures were not copied to ``runs/signoff.csv``, which still holds
+route-12q's.
