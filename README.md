@@ -11,7 +11,8 @@ standard cells.
 
 ![Routed lane of the RTL of 1f86d2e, run route-12q (scripts 3a0ec8a)](runs/layout.png)
 
-**Status: not signed off at 7bf0045.** The RTL was frozen at e6b2887, changed after that freeze
+**Status: not signed off at 7bf0045.** Sign-off of the final RTL's layout (clean-1) fails setup
+by 17.5 ps at SS on one port path (see below). The RTL was frozen at e6b2887, changed after that freeze
 to fix a throughput miss (design review row T1, 7d87fcb), then to register the segment stage's
 end-of-beat flag for timing (1f86d2e), and last after a review of those changes found a far
 rewind that cost the write stage 4 cycles (design review row A1, 71193fd), with two timing changes
@@ -40,7 +41,7 @@ antenna, rebuilt, levels, faults, record` (`runs/route-12.rst`):
 - **electrical, drc, lvs, ir, routing, power, gatesim, equiv:** pass; no router violation.
 
 All of the project's own checks pass on the same database. `runs/signoff.csv` holds its
-figures (written by `signoff run --record`), and `signoff/pending` is empty.
+figures (written by `signoff run --record`). `signoff/pending` holds clean-1's setup miss.
 
 ## Throughput fixes after the freezes
 
@@ -98,14 +99,16 @@ the row names another run; the throughput row is on the frozen RTL of 7bf0045. T
 
 route-13 and clean-1 build 7bf0045 at the pinned thread counts and margins (`runs/route-13.rst`,
 `runs/clean-1.rst`). clean-1 is `make signoff` from an empty folder. It repeated route-13 to the
-byte through the Vt stage, whose fresh timing reads setup +6.9 ps at SS and hold +6.3 ps at FF
-and +11.7 ps at SS, with 92,474 cells at 55.2% of the core. Both runs' patch stage left one M3
-spacing marker at a VSS via pad that neither routing the nets around it again nor moving the
-load beside it removed. A blockage of the layer around the marker cleared it, but only in a fresh
-OpenROAD session, so from 77bd3d3 make runs that cure in sessions of its own. clean-1 stopped at
-the patch stage, and its build folder was carried on from there with `make gds` on 77bd3d3. Those
-are the flow's own figures, not sign-off's. No `signoff run` has been made on 7bf0045's layout,
-and `make signoff` has not yet passed from an empty folder on it.
+byte through the Vt stage, whose fresh timing reads setup +6.9 ps at SS and hold +6.3 ps at FF.
+Both runs' patch stage left one M3 spacing marker at a VSS via pad. A blockage of the layer
+around the marker clears it, but only in a fresh OpenROAD session, so from 77bd3d3 make runs that
+cure in sessions of its own. clean-1 stopped at the patch stage and was carried on from there
+with `make gds` on 77bd3d3, so it is no longer one rebuild from an empty folder. Its layout
+routes clean (92,502 cells, 55.2% of the core), and `signoff run --record` on it fails `slack`:
+setup misses by 17.5 ps at SS in func on 26 enables of the egress clock gates, reached from
+`out_ready` through a hold buffer that holds about 80 ps more than hold needs. The miss stands in
+`signoff/pending`. `runs/signoff.csv` still holds route-12q's figures, since this layout is not
+closed, and `make signoff` has not passed from an empty folder on 7bf0045.
 
 Figures that involve the SRAM macros rest on their typical-only timing views and are estimates.
 
