@@ -160,3 +160,42 @@ fix to try is a scripted step that sizes such hold buffers down where setup fail
 and hold keeps its margin. It was not written in this session. Because this database is not
 closed, its recorded figures were not copied to ``runs/signoff.csv``, which still holds
 route-12q's.
+
+Trimmed hold cells
+------------------
+
+From bf5001a the port stage swaps each hold delay cell on a path within 15 ps of the setup margin
+(20 ps in all) for the fastest narrower cell that keeps the hold slack through it 15 ps over the
+hold margin. The cell keeps its origin, and its two nets are routed again over all other wires,
+in the stage's own session before any other route. On clean-1 it swapped two cells::
+
+    trim: hold33780 from HB4xp67_ASAP7_75t_SL to BUFx2_ASAP7_75t_SL, setup through it -4.7 ps to 91.7 ps, hold 48.7 ps
+    trim: hold32993 from HB4xp67_ASAP7_75t_L to BUFx2_ASAP7_75t_L, setup through it 6.5 ps to 74.2 ps, hold 22.7 ps
+    5_8_port DRC markers: 0
+
+The route took 9 minutes at 8 threads (14 violations after the first round, none after the
+second), and 4 one-site fillers closed the gaps. ``make gds`` on bf5001a ran the port stage, the
+final stage and the GDS again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at SS (ps)
+     - Hold at FF (ps)
+     - Hold at SS (ps)
+     - Cells, utilization
+   * - port stage, before the trim
+     - -4.7 / -31.9
+     - +6.4
+     - +10.8
+     - 92,502, 55.2%
+   * - port stage and final stage
+     - +7.4 / 0
+     - +6.4
+     - +10.8
+     - 92,502, 55.2%
+
+The first sign-off run was stopped during its ``mutants`` check once the port stage began to
+rewrite the files it reads, and the project checks of that database were stopped during the
+throughput check. Their scan shift, reset and read-out checks had passed.
