@@ -199,3 +199,56 @@ final stage and the GDS again:
 The first sign-off run was stopped during its ``mutants`` check once the port stage began to
 rewrite the files it reads, and the project checks of that database were stopped during the
 throughput check. Their scan shift, reset and read-out checks had passed.
+
+Sign-off of the trimmed layout
+------------------------------
+
+A second ``signoff run --record`` failed only because ``signoff/pending`` still held the setup
+row, under which nothing failed any more, and was stopped. With the row removed,
+``signoff run signoff/urc_lane.toml --record --out build/signoff/full`` on the layout of bf5001a
+ends::
+
+    PASS  slack        36 of 36 items passed, 357 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_uri_cycles=15 bench_dot_reach_cycles=18 synth_cells=64202 die_area_um2=50741 core_area_um2=48351 cell_area_um2=13743 wire_length_um=9.9293e+05 power_mw=149.32 period_ns=1 setup_slack_ns=0.007436 hold_slack_ns=0.006434 timed_endpoints=66082 exceptions=6 excepted_endpoints=8 max_delays_ns=1
+    SIGNOFF PASS urc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, func (ps)
+     - Hold, func and shift (ps)
+     - Port registers from the mean, clk (ps)
+   * - SS
+     - +7.4
+     - +10.8
+     - 31.5
+   * - TT
+     - +176.8
+     - +11.4
+     - 23.1
+   * - FF
+     - +250.3
+     - +6.4
+     - 20.4
+
+Setup in shift is over 3 ns at every corner. IR drop is 2.1% on VDD and VSS, an estimate since
+the SRAMs' power comes from their Liberty alone. ``runs/signoff.csv`` now holds these figures.
+
+The project's checks (``scripts/project_checks.sh``, 3 threads) on the same layout: scan shift
+through all 8 chains (14,379 flops), the four-state reset check, the Vt mix (4.1% SLVT), the
+clock balance (+6.3 ps at SS, -0.7 ps at FF) and the read-out latency (3 cycles on all 16 banks)
+pass. The floorplan check misses one item::
+
+    MISS  utilization placed: 55.2% of cells and macros over the core, expected 42 to 55%
+
+route-12q's final layout was at 54.3%. This layout carries 2,908 more cells, mostly hold
+buffers of the repair stage. The miss stands in ``signoff/pending``. The throughput check on the
+final netlist was still compiling when this record was written.
+
+Because the layout was carried on from the patch and the port stages, this is not the single
+``make signoff`` from an empty folder that signs the lane off. That run, on bf5001a or later, is
+still to be made. It must give these figures, since every stage repeats exactly at its thread
+count.

@@ -479,12 +479,12 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - 13,739 (after the repair stage)
      - :doc:`route-13`
    * - clean-1
-     - 7bf0045 RTL; ``make signoff`` from an empty folder on 4162004, checkout moved to 0ac8db7 before the patch stage
-     - byte-identical to route-13 through the Vt stage; the patch stage's blockage around the marker went unseen in the stage's own session (same counts as without); stopped at 00:47; carried on from the patch stage by ``make gds`` on 77bd3d3 (cure in fresh sessions)
-     - +6.9 (Vt stage, fresh timing)
+     - 7bf0045 RTL; ``make signoff`` from an empty folder on 4162004 (checkout at 0ac8db7 before the patch stage), carried on by ``make gds`` on 77bd3d3 (patch stage) and bf5001a (port stage)
+     - GDS; byte-identical to route-13 through the Vt stage; the patch stage's marker cured in a fresh session; the port stage trimmed two hold cells; ``signoff run --record``: ``SIGNOFF PASS``; floorplan check misses utilization (55.2%)
+     - +7.4 (sign-off, SS)
      - 0
-     - +6.3 (FF), +11.7 (SS)
+     - +6.4 (FF), +11.4 (TT), +10.8 (SS)
      - 0
-     - 1 (patch stage, before the cure)
-     - 13,739 (after the repair stage)
+     - 0
+     - 13,743 (55.2% with macros)
      - :doc:`clean-1`

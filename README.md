@@ -9,39 +9,48 @@ with anomaly flags. The lane is a long, narrow strip between the parser cluster 
 matcher array (south), implemented flat in ASAP7 at 1.0 GHz with 19 SRAM macros and about 64,000
 standard cells.
 
-![Routed lane of the RTL of 1f86d2e, run route-12q (scripts 3a0ec8a)](runs/layout.png)
+![Routed lane of the RTL of 7bf0045, run clean-1 (scripts bf5001a)](runs/layout.png)
 
-**Status: not signed off at 7bf0045.** Sign-off of the final RTL's layout (clean-1) fails setup
-by 17.5 ps at SS on one port path (see below). The RTL was frozen at e6b2887, changed after that freeze
-to fix a throughput miss (design review row T1, 7d87fcb), then to register the segment stage's
-end-of-beat flag for timing (1f86d2e), and last after a review of those changes found a far
-rewind that cost the write stage 4 cycles (design review row A1, 71193fd), with two timing changes
-of the write stage after it. It is frozen at 7bf0045. The last `SIGNOFF PASS` is route-12q, on the
-RTL of 1f86d2e; no database of 7bf0045 has been signed off yet. The outline stays the one computed at the first freeze. The flow runs from synthesis to
+**Status: `SIGNOFF PASS` on the frozen RTL's layout, not yet from one clean rebuild.** clean-1
+is `make signoff` from an empty folder on the RTL of 7bf0045. It stopped at the patch stage, and
+its build was carried on from there by `make gds` on 77bd3d3 and from the port stage on bf5001a
+(`runs/clean-1.rst`). `signoff run signoff/urc_lane.toml --record` on that layout ends in
+`SIGNOFF PASS urc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record`, and `runs/signoff.csv` holds its figures. The requirements sign the lane off only when
+one `make signoff` from an empty folder passes, so it is not signed off until that run is made on
+bf5001a or later. The project's floorplan check misses on this layout (utilization 55.2% of the
+core against its bound of 55%, `signoff/pending`).
+
+The RTL was frozen at e6b2887, changed after that freeze to fix a throughput miss (design review
+row T1, 7d87fcb), then to register the segment stage's end-of-beat flag for timing (1f86d2e), and
+last after a review of those changes found a far rewind that cost the write stage 4 cycles (design
+review row A1, 71193fd), with two timing changes of the write stage after it. It is frozen at
+7bf0045. The outline stays the one computed at the first freeze. The flow runs from synthesis to
 GDS at full size, with full scan, clock gates split into clones of eight registers on ICGx4, SRAMs
 clocked from the register tree, and repair stages on the extracted wires of the routed lane: they
 swap failing logic to SLVT, move late port registers up the clock tree or onto a nearby clock
 net, repair slew, setup and hold, route the lane again, swap Vt for setup, slew and hold, and
-then patch slow clock sinks and slow signal nets on the routed lane before a last Vt pass. A last
-stage swaps to SLVT the clock buffers above any register on a port path that lies near the edge
-of the port window. Every stage runs at a thread count fixed in `flow/flow.mk` (12 for the
-three stages that route in detail, 8 for the others), and the repair, Vt, patch and port stages
-aim at 5 ps of setup and hold margin.
+then patch slow clock sinks and slow signal nets on the routed lane before a last Vt pass. A
+marker that the patch stage's route leaves is routed again in a fresh session with its layer
+blocked around it. A last stage swaps to SLVT the clock buffers above any register on a port
+path near the edge of the port window, and swaps hold delay cells that cost setup for faster
+ones where hold keeps its margin. Every stage runs at a thread count fixed in `flow/flow.mk` (12
+for the three stages that route in detail, 8 for the others), and the repair, Vt, patch and port
+stages aim at 5 ps of setup and hold margin.
 
-The latest full `signoff run` is route-12q, on the earlier RTL of 1f86d2e: route-12p's database
-(route-12's repair and Vt stages, then the patch stage and second Vt pass of a1ba27f) and the
-port stage of 3a0ec8a. It ends in `SIGNOFF PASS urc_lane: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record` (`runs/route-12.rst`):
+clean-1's sign-off, on the layout of bf5001a:
 
-- **slack:** setup met by 0.8 ps at SS, hold met by 0.06 ps at FF, in func and shift at every
-  corner; both margins are thin.
-- **clocks:** clock-pin slew, the balance of the two trees and the port window are met. The
-  reset synchronizer's second stage, 59.5 ps late at SS on route-12p, now reads 31.1 ps at SS,
-  35.0 ps at TT and 38.7 ps at FF, against 50 ps.
-- **electrical, drc, lvs, ir, routing, power, gatesim, equiv:** pass; no router violation.
+- **slack:** setup +7.4 ps at SS, +176.8 ps at TT and +250.3 ps at FF in func; hold +6.4 ps at
+  FF, +11.4 ps at TT and +10.8 ps at SS in func and shift.
+- **clocks:** port registers within 31.5 ps of the mean arrival at SS (50 ps allowed), clock-pin
+  slew 44.3 ps at TT (60 ps allowed).
+- **electrical, drc, lvs, ir, routing, power, gatesim, equiv, bench, coverage, mutants:** pass;
+  no router violation. IR drop 2.1% on VDD and VSS (an estimate, from SRAM power in Liberty).
 
-All of the project's own checks pass on the same database. `runs/signoff.csv` holds its
-figures (written by `signoff run --record`). `signoff/pending` holds clean-1's setup miss.
+The project's checks on the same layout: scan shift, four-state reset, Vt mix (4.1% SLVT), clock
+balance (+6.3 ps at SS, -0.7 ps at FF) and read-out latency pass. The floorplan check misses the
+final utilization as above. The throughput check on the final netlist was still running when this
+was written.
 
 ## Throughput fixes after the freezes
 
@@ -74,41 +83,35 @@ that of 1f86d2e 62,121 cells and 14,162 flops. The outline computed from the fir
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met by 0.8 ps at SS in func, TNS 0 (`signoff run`); +195.2 ps at TT and +290.6 ps at FF. route-12 before the patch: +0.03 ps. Before 1f86d2e: -4.6 ps at 1 endpoint on e6b2887 (route-5e) | route-12q, 1f86d2e, scripts 3a0ec8a (route-12p alike); route-12, 1f86d2e, scripts 27e0a61, final stage 815883d; route-5e, e6b2887 |
-| Control clock | 500 MHz, derived 2:1 | met; trees -0.5 ps (SS) and -3.3 ps (FF) apart at the crossing registers on the final wires, within the 10 ps target (`scripts/clock_balance_check.tcl`) | route-12q, 1f86d2e, scripts 3a0ec8a |
-| Hold | 8 ps at FF | met in func and shift: +0.06 ps at FF, +9.5 ps at TT, +15.0 ps at SS (+20.5 ps on route-12p) (`signoff run`, with the 8 ps of hold uncertainty in the constraints) | route-12q, 1f86d2e, scripts 3a0ec8a |
-| Sign-off | `signoff run signoff/urc_lane.toml` ends in `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed, 6 not applicable, nothing pending | route-12q, 1f86d2e, scripts 3a0ec8a |
-| Port registers | within 50 ps (5% of the period) of the mean register arrival at every corner (`signoff` clocks) | worst 38.7 ps at FF, 35.0 ps at TT and 31.1 ps at SS, all `u_clk_reset.stage2` (59.5 ps at SS on route-12p) | route-12q, 1f86d2e, scripts 3a0ec8a |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met by 7.4 ps at SS in func, TNS 0 (`signoff run`); +176.8 ps at TT and +250.3 ps at FF. Before the port stage's trim of two hold cells: -17.5 ps at SS on `out_ready` into the egress clock gates. route-12q on 1f86d2e: +0.8 ps | clean-1, 7bf0045, scripts bf5001a |
+| Control clock | 500 MHz, derived 2:1 | met; trees +6.3 ps (SS) and -0.7 ps (FF) apart at the crossing registers on the final wires, within the 10 ps target (`scripts/clock_balance_check.tcl`) | clean-1, 7bf0045, scripts bf5001a |
+| Hold | 8 ps at FF | met in func and shift: +6.4 ps at FF, +11.4 ps at TT, +10.8 ps at SS (`signoff run`, with the 8 ps of hold uncertainty in the constraints); route-12q: +0.06 ps at FF | clean-1, 7bf0045, scripts bf5001a |
+| Sign-off | one `make signoff` from an empty folder ends in `SIGNOFF PASS` | not met: clean-1 was carried on from the patch and port stages after the first start; `signoff run --record` on its layout gives `SIGNOFF PASS`, 28 checks passed, 6 not applicable, nothing pending | clean-1, 7bf0045, scripts bf5001a |
+| Port registers | within 50 ps (5% of the period) of the mean register arrival at every corner (`signoff` clocks) | worst 31.5 ps at SS, 23.1 ps at TT and 20.4 ps at FF on `clk`, 3.8 ps on `ctrl_clk` | clean-1, 7bf0045, scripts bf5001a |
 | Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles on the workload, which has no dot segments (`bench_uri_cycles`); 16 when most beats end a written segment and then `..` (`test=dotload`; 35 on e6b2887, 18 on 1f86d2e); 18 over the sweep of removed lengths and rewind positions (`test=dotreach`; 25 on 1f86d2e); both in `scripts/dot_throughput.sh` | bench runs on the RTL, 71193fd |
-| Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles on all 16 banks, 476 reads, on the RTL and the final netlist (`scripts/readout_latency.sh`) | route-12q, 1f86d2e, scripts 3a0ec8a |
-| Cells | about 62,000 as synthesized at `EVENTS_PER_CYCLE` = 2 (at most 124,000); the requirements plan about 50,000 | 64,202 at 2 after synthesis of 7bf0045 (62,121 on 1f86d2e, 62,087 on 7d87fcb, 60,358 on e6b2887); 92,474 after route-13's repair stage, with scan, split gates, clock tree, 3,322 hold buffers and repair (88,643 on route-12q) | `make synth` in route-13, 7bf0045; route-13 repair stage; route-12q, 1f86d2e |
+| Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles on all 16 banks, 476 reads, on the RTL and the final netlist (`scripts/readout_latency.sh`) | clean-1, 7bf0045, scripts bf5001a |
+| Cells | about 62,000 as synthesized at `EVENTS_PER_CYCLE` = 2 (at most 124,000); the requirements plan about 50,000 | 64,202 at 2 after synthesis of 7bf0045 (62,121 on 1f86d2e, 62,087 on 7d87fcb, 60,358 on e6b2887); 92,502 in the final layout, with scan, split gates, clock tree, 3,324 hold buffers and repair; utilization 55.2% of the core, over the floorplan check's bound of 55% | clean-1, 7bf0045, scripts bf5001a |
 | Outline | about 4:1, 47%, fixed at RTL freeze | see above | place-7, e6b2887 |
-| Vt mix | SLVT at most 35% of cells | 4.5% (3,988 SLVT cells of 88,643; `scripts/vt_mix.py`) | route-12q, 1f86d2e, scripts 3a0ec8a |
-| Signal layers | M1 to M7, M8 and M9 power | global route on M2 to M7 (clocks on M4 to M7) without overflow; the patch stage's detailed route of the whole lane ends with no violation after 14 rounds (the repair stage's after 13), and the port stage changes no wire; `signoff` routing, drc and lvs pass | route-12q, 1f86d2e, scripts 3a0ec8a |
-| Static IR drop | within 3% per rail | 2.1% in `signoff` ir (static, supplies over the M9 pins; SRAM power from Liberty only, an estimate) | route-12q, 1f86d2e, scripts 3a0ec8a |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | pass; 99.6% and 99.4%; 96.7% of mutants, 100% of control mutants; the one mutant counted equivalent is proved so on valid data by k-induction (`make formal`, `runs/function.rst`) | route-4 `signoff run`, e6b2887; bench, coverage and mutants pass again in route-5, on 7d87fcb and in route-12's `signoff run` on 1f86d2e |
-| Scan | full scan, 8 chains, never mixing clocks | 7 chains on `clk` and 1 on `ctrl_clk`; the shift simulation passes through all 8 chains (14,158 flops) on the final netlist | route-12q, 1f86d2e, scripts 3a0ec8a |
+| Vt mix | SLVT at most 35% of cells | 4.1% (3,825 SLVT cells of 92,502; `scripts/vt_mix.py`) | clean-1, 7bf0045, scripts bf5001a |
+| Signal layers | M1 to M7, M8 and M9 power | global route on M2 to M7 (clocks on M4 to M7) without overflow; every detailed route ends with no violation, the patch stage's after a cure session in which the marker's layer is blocked; `signoff` routing, drc and lvs pass | clean-1, 7bf0045, scripts bf5001a |
+| Static IR drop | within 3% per rail | 2.1% on VDD and VSS in `signoff` ir (static, supplies over the M9 pins; SRAM power from Liberty only, an estimate) | clean-1, 7bf0045, scripts bf5001a |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | pass; 99.7% and 99.5%; 29 of 30 mutants, 20 of 20 control mutants; the one survivor is proved equivalent on valid data by k-induction (`make formal`, `runs/function.rst`) | `signoff run` of clean-1, bench of 8b61e1b |
+| Scan | full scan, 8 chains, never mixing clocks | 7 chains on `clk` and 1 on `ctrl_clk`; the shift simulation passes through all 8 chains (14,379 flops) on the final netlist | clean-1, 7bf0045, scripts bf5001a |
 
 The cell count is above the requirements' 50,000 at every setting of `EVENTS_PER_CYCLE`. The segment
 stage took about 20,000 cells to meet 1.0 GHz (see `runs/place-2.rst`), two skid buffers cut the
 pipeline's ready chain, and nothing was cut to reach the plan's figure.
 
-The physical figures in this table are those of route-12q, on the earlier RTL of 1f86d2e, unless
-the row names another run; the throughput row is on the frozen RTL of 7bf0045. The runs on 7d87fcb
-(route-7 to route-11) did not finish their second detailed route; their records are in `runs/`.
+The physical figures in this table are those of clean-1 on the frozen RTL of 7bf0045, with the
+flow of bf5001a from the port stage on. The runs on 7d87fcb (route-7 to route-11) did not finish
+their second detailed route; their records are in `runs/`.
 
 route-13 and clean-1 build 7bf0045 at the pinned thread counts and margins (`runs/route-13.rst`,
-`runs/clean-1.rst`). clean-1 is `make signoff` from an empty folder. It repeated route-13 to the
-byte through the Vt stage, whose fresh timing reads setup +6.9 ps at SS and hold +6.3 ps at FF.
-Both runs' patch stage left one M3 spacing marker at a VSS via pad. A blockage of the layer
-around the marker clears it, but only in a fresh OpenROAD session, so from 77bd3d3 make runs that
-cure in sessions of its own. clean-1 stopped at the patch stage and was carried on from there
-with `make gds` on 77bd3d3, so it is no longer one rebuild from an empty folder. Its layout
-routes clean (92,502 cells, 55.2% of the core), and `signoff run --record` on it fails `slack`:
-setup misses by 17.5 ps at SS in func on 26 enables of the egress clock gates, reached from
-`out_ready` through a hold buffer that holds about 80 ps more than hold needs. The miss stands in
-`signoff/pending`. `runs/signoff.csv` still holds route-12q's figures, since this layout is not
-closed, and `make signoff` has not passed from an empty folder on 7bf0045.
+`runs/clean-1.rst`). clean-1 repeated route-13 to the byte through the Vt stage. Both runs' patch
+stage left one M3 spacing marker at a VSS via pad, which a blockage of the layer around it clears
+in a fresh OpenROAD session only (77bd3d3). The new wires cost the `out_ready` path 11.6 ps, and
+sign-off then read -17.5 ps there, through a hold buffer with about 80 ps more delay than hold
+needed. The port stage now trims such cells (bf5001a), which took setup to +7.4 ps.
 
 Figures that involve the SRAM macros rest on their typical-only timing views and are estimates.
 
