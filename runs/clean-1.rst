@@ -244,8 +244,8 @@ pass. The floorplan check misses one item::
 
     MISS  utilization placed: 55.2% of cells and macros over the core, expected 42 to 55%
 
-route-12q's final layout was at 54.3%. This layout carries 2,908 more cells, mostly hold
-buffers of the repair stage. The miss stands in ``signoff/pending``. The throughput check on the
+route-12q's final layout was at 54.3%. This layout carries 3,859 more cells, 2,081 of them from
+the synthesis of the new RTL. The miss stands in ``signoff/pending``. The throughput check on the
 final netlist was still compiling when this record was written.
 
 Because the layout was carried on from the patch and the port stages, this is not the single
