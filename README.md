@@ -146,12 +146,10 @@ and route-10 at 7, route-11 at 8, and place-10 and route-12 at 6 up to the first
 14 from the repair stage on.
 `make handoff` writes the GDS, LEF abstract, Liberty views, netlist, SPEF and SDC of the final
 database in `build/urc_lane/` into `build/urc_lane/handoff/`, one OpenROAD session a corner, and
-rebuilds nothing. Its steps, run on a copy of route-12q's final files with 4 threads, read setup
-+0.8 ps in the slow view and hold +0.1 ps in the fast view, as the final stage does, and
-`scripts/check_lef.py` passed on the abstract. `make release` runs `make signoff`, then
-`make handoff` and `make check-handoff` (the abstract check and `scripts/check_liberty.py`), and
-fails if any of them fails. It has not been run. On the same views `scripts/check_liberty.py`
-passes every interface at SS and FF. The patch stage (`flow/5_6_patch.tcl`) and the second Vt pass (`5_7_vt`) are part
+rebuilds nothing. On clean-1's final database it built every view, and `make check-handoff`
+(`scripts/check_lef.py` and `scripts/check_liberty.py`) passed on them. `make release` runs
+`make signoff`, then `make handoff` and `make check-handoff`, and fails if any of them fails. It
+has not been run. The patch stage (`flow/5_6_patch.tcl`) and the second Vt pass (`5_7_vt`) are part
 of the default flow from da788bb; an earlier patch stage, with repeaters and gate splits, did
 not converge in the router (route-5c, route-5d). The port stage (`flow/5_8_port.tcl`) follows
 from 3a0ec8a. route-12q was made by `make gds THREADS=14` in route-12's build folder, where the
@@ -160,7 +158,7 @@ chain has not been rebuilt from an empty folder at 3a0ec8a.
 
 `$PYTHON_EXE scripts/check_liberty.py build/urc_lane/handoff` compares the worst setup, hold and
 clock-to-output of each interface in the two Liberty views with the port budgets, counted from the
-mean register arrival in sign-off's report. On route-12q's views every interface passes at SS and
+mean register arrival in sign-off's report. On clean-1's views every interface passes at SS and
 FF. `scripts/integration_tables.py` writes the tables of the
 [integration notes](doc/integration.rst) from a build folder, its views and its sign-off report.
 
