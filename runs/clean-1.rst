@@ -245,8 +245,9 @@ pass. The floorplan check misses one item::
     MISS  utilization placed: 55.2% of cells and macros over the core, expected 42 to 55%
 
 route-12q's final layout was at 54.3%. This layout carries 3,859 more cells, 2,081 of them from
-the synthesis of the new RTL. The miss stands in ``signoff/pending``. The throughput check on the
-final netlist was still compiling when this record was written.
+the synthesis of the new RTL. The miss stands in ``signoff/pending``. A full rerun of the project
+checks at 8 threads ended ``1 of 8 project checks fail``, the floorplan's utilization, with the
+throughput check on the final netlist passing at 18 cycles a URI (dotload 16, dotreach 18).
 
 Because the layout was carried on from the patch and the port stages, this is not the single
 ``make signoff`` from an empty folder that signs the lane off. That run, on bf5001a or later, is

@@ -48,9 +48,9 @@ clean-1's sign-off, on the layout of bf5001a:
   no router violation. IR drop 2.1% on VDD and VSS (an estimate, from SRAM power in Liberty).
 
 The project's checks on the same layout: scan shift, four-state reset, Vt mix (4.1% SLVT), clock
-balance (+6.3 ps at SS, -0.7 ps at FF) and read-out latency pass. The floorplan check misses the
-final utilization as above. The throughput check on the final netlist was still running when this
-was written.
+balance (+6.3 ps at SS, -0.7 ps at FF), read-out latency and the throughput on the final netlist
+(18 cycles a URI) pass. The floorplan check misses the final utilization as above, so 1 of the 8
+project checks fails.
 
 ## Throughput fixes after the freezes
 
