@@ -312,6 +312,18 @@ Derivation
      - 434.592 x 110.160 um (3.95:1, 46.3%)
      - rounded up to the placement and row grid
 
+Utilization is judged twice by ``scripts/check_floorplan.py``. On the placed database the cells
+and macros must cover 42 to 55% of the core, around the specification's starting utilization of
+47% (it reads 51.1% on clean-1, whose synthesis at freeze grew past the place-4 figures above). The
+clock tree, the hold cells and the repair then add cells into the room that the placer left around
+the placed ones: on clean-1 they take the core from 51.1% to 55.2%. That figure is not a target of
+the specification, and the 55% ceiling of the placed database was never derived for it. What the
+routed lane must still meet is room for those cells, so the routed check holds the cells to the
+placer's target density (``PLACE_DENSITY``, 0.60 in ``flow/flow.mk``) over the area open to them,
+the core less the macros and the placement blockages: 41.0% on clean-1. The project checks run both
+(``floorplan_placed`` and ``floorplan``); ``tests/cases/floorplan_dense_flow.mk`` sets a density of
+0.40 under which the routed check misses.
+
 The banks form one row along the strip in bank order from west to east. Bank ``2p`` is mirrored
 (MY) and bank ``2p+1`` is not (R0), so each pair's pins face a shared channel of about 5 um,
 and the pairs abut back to back. Channels under 14 um get no tap row, so they carry a placement

@@ -35,10 +35,14 @@ def box_um(box, dbu):
     return (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
 
 
-arguments = [argument for argument in sys.argv[1:] if argument != "--routed"]
-routed = "--routed" in sys.argv[1:]
+arguments = sys.argv[1:]
+routed = "--routed" in arguments
+arguments = [argument for argument in arguments if argument != "--routed"]
+if len(arguments) == 3 and arguments[0] == "--flow":
+    FLOW_FILE = arguments[1]
+    arguments = arguments[2:]
 if len(arguments) != 1:
-    sys.exit("usage: check_floorplan.py [--routed] DATABASE")
+    sys.exit("usage: check_floorplan.py [--routed] [--flow FLOW_SETTINGS] DATABASE")
 if not os.path.isfile(arguments[0]):
     print(f"MISS  database: no file {arguments[0]}")
     print(f"FLOORPLAN FAIL: no database {arguments[0]}")
@@ -67,9 +71,25 @@ for inst in block.getInsts():
         macro_area += area
     elif master.getType() not in ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"):
         cell_area += area
-placed = 100.0 * (cell_area + macro_area) / (core_width * core_height)
-report("utilization placed", UTILIZATION_PLACED_SPAN[0] <= placed <= UTILIZATION_PLACED_SPAN[1],
-       f"{placed:.1f}% of cells and macros over the core, expected {UTILIZATION_PLACED_SPAN[0]:.0f} to {UTILIZATION_PLACED_SPAN[1]:.0f}%")
+utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
+if not routed:
+    # The specification's starting utilization, judged where it applies: on the placed database
+    report("utilization placed", UTILIZATION_PLACED_SPAN[0] <= utilization <= UTILIZATION_PLACED_SPAN[1],
+           f"{utilization:.1f}% of cells and macros over the core, expected {UTILIZATION_PLACED_SPAN[0]:.0f} to {UTILIZATION_PLACED_SPAN[1]:.0f}%")
+else:
+    # After placement the clock tree, the hold cells and the repair add cells into the room that the placer
+    # left around the placed ones. The placer spreads the cells to the target density PLACE_DENSITY over the
+    # area open to them (the core less the macros and the placement blockages), so the routed lane's cells must
+    # still fit within that density there (see the floorplan section of the plan).
+    density_setting = flow_setting("PLACE_DENSITY")
+    open_area = core_width * core_height - macro_area - sum(
+        (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) / dbu / dbu for box in (b.getBBox() for b in block.getBlockages()))
+    density = 100.0 * cell_area / open_area
+    limit_density = 100.0 * float(density_setting) if density_setting is not None else None
+    report("cell density final", limit_density is not None and density <= limit_density,
+           f"{cell_area:,.0f} um2 of cells over {open_area:,.0f} um2 open to them, {density:.1f}%, "
+           + (f"at most PLACE_DENSITY = {density_setting}" if density_setting is not None else f"no PLACE_DENSITY in {FLOW_FILE}")
+           + f"; utilization {utilization:.1f}% of cells and macros over the core")
 
 # Aspect ratio
 aspect = core_width / core_height

@@ -46,7 +46,10 @@ run_check scan_shift 3600 scripts/scan_shift.sh "$BUILD_DIR/6_final.v" "$BUILD_D
 # Check control outputs after reset in four states
 run_check xcheck 1200 scripts/xcheck.sh "$BUILD_DIR/6_final.v" "$OUT/xcheck"
 
-# Check floorplan, pins, macros, layers and chains on the routed database
+# Check the starting utilization and the floorplan on the placed database of the same rebuild
+run_check floorplan_placed 1200 "${OPENROAD[@]}" -python scripts/check_floorplan.py "$BUILD_DIR/4_place.odb"
+
+# Check floorplan, cell density, pins, macros, layers and chains on the routed database
 run_check floorplan 1200 "${OPENROAD[@]}" -python scripts/check_floorplan.py --routed "$BUILD_DIR/6_final.odb"
 
 # Count cells by Vt flavor
