@@ -333,7 +333,9 @@ that shows it on 7bf0045.
      - none
      - As derived in :doc:`plan`.
      - ``make check-floorplan`` (``scripts/check_floorplan.py``) in ``make ci``; it checks the
-       figures on the placed lane, not the derivation table.
+       figures on the placed lane, not the derivation table. The project checks of ``make signoff``
+       run it on the rebuild's placed database (starting utilization) and on its routed database
+       (cell density against the placer's target density, layers, routing), as :doc:`plan` says.
 
 Each added check of rows H1 to H10 was seen to fail on a copy of the RTL with one fault planted:
 a skid that refills from its input over a full spare register, an ingress entry filled on the late
