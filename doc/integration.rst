@@ -9,9 +9,10 @@ lane routes its signals on M1 to M7 and carries its power on M8 and M9. Its abst
 to M9 over the block, so your wires must pass around it. What the ports do is specified
 in :doc:`interface`.
 
-Every measured figure on this page comes from clean-1, the layout of the frozen RTL (7bf0045)
-with the flow of bf5001a, and each table names that run. Its sign-off run ended in
-``SIGNOFF PASS``. The tables are written by ``scripts/integration_tables.py``.
+Every measured figure on this page comes from release-1.0, the run that made release 1.0: one
+``make release`` from an empty build folder at commit 3dd910c, on the frozen RTL of 7bf0045. Each
+table names that run. Its sign-off ended in ``SIGNOFF PASS``, and the views below are the ones it
+built. The tables are written by ``scripts/integration_tables.py``.
 
 Pins
 ----
@@ -116,7 +117,7 @@ file that it cannot find.
 The views hold nominal delays of their corner, without the 5% on-chip variation of the lane's
 sign-off, so the chip's own derates apply to them. Each view carries one clock-to-output delay, the
 longest, so hold at your registers behind the lane's outputs is not in the views. The lane's
-sign-off checks it against a minimum output delay of 0 ps, and clean-1 met it by 39.1 ps at FF
+sign-off checks it against a minimum output delay of 0 ps, and release-1.0 met it by 39.1 ps at FF
 (``out_data[87]``).
 
 Resets
@@ -234,9 +235,9 @@ covers the lane's internal timing to and from the banks, which sign-off derates 
 pins, its power and its IR drop. The port timing, the pins and the clock insertion delays do not
 involve them.
 
-The clean-1 views on this page were written by ``make handoff`` from clean-1's final database, and
-``make check-handoff`` (``scripts/check_lef.py`` and ``scripts/check_liberty.py``) passed on them.
-``make release`` was not run for this page. No timing view
+The views of release-1.0 were written by the ``make handoff`` step of its ``make release``, from
+the database that its sign-off passed, and its ``make check-handoff`` step passed on them
+(``runs/release-1.0.rst``). No timing view
 is written at TT, so the clock tree path at TT is not given. The IR drop was computed with the
 power at TT only, and the drop at SS and FF was not measured. The lane has not been timed flat
 inside the chip.

@@ -253,3 +253,6 @@ Because the layout was carried on from the patch and the port stages, this is no
 ``make signoff`` from an empty folder that signs the lane off. That run, on bf5001a or later, is
 still to be made. It must give these figures, since every stage repeats exactly at its thread
 count.
+
+release-1.0 (``runs/release-1.0.rst``) is that run: one ``make release`` from an empty folder at 3dd910c
+built the same layout, byte for byte, and passed.

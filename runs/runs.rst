@@ -488,3 +488,13 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - 0
      - 13,743 (55.2% with macros)
      - :doc:`clean-1`
+   * - release-1.0
+     - 7bf0045 RTL; ``make release`` from an empty folder at 3dd910c, no argument
+     - GDS, ``signoff run``: ``SIGNOFF PASS`` with ``record`` and ``goals``; all 9 project checks pass; hand-off views built and checked; ``signoff run --release``: ``SIGNOFF PASS``; every database byte-identical to clean-1's
+     - +7.4 (sign-off, SS)
+     - 0
+     - +6.4 (FF), +11.4 (TT), +10.8 (SS)
+     - 0
+     - 0
+     - 13,743 (55.2% with macros)
+     - :doc:`release-1.0`
