@@ -133,7 +133,7 @@ domain running while its reset is low.
 
    * - Reset
      - Minimum length
-     - Ports closed while it is low
+     - Ports that it closes
    * - ``rst_n``
      - 4 ``clk`` cycles
      - ``in_ready`` and ``out_valid``
@@ -141,9 +141,10 @@ domain running while its reset is low.
      - 4 ``ctrl_clk`` cycles
      - ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid``
 
-You can reset either domain alone. What each reset clears is given in :doc:`interface`.
-``in_ready`` rises no earlier than the third ``clk`` edge after ``rst_n`` rises, and the AXI ready
-outputs no earlier than the third ``ctrl_clk`` edge after ``ctrl_rst_n`` rises.
+You can reset either domain alone. What each reset clears is given in :doc:`interface`. The ports
+close at the second edge of the domain's clock after its reset falls. ``in_ready`` rises no
+earlier than the third ``clk`` edge after ``rst_n`` rises, and the AXI ready outputs no earlier
+than the third ``ctrl_clk`` edge after ``ctrl_rst_n`` rises.
 
 Test mode and scan
 ------------------

@@ -115,9 +115,10 @@ Transfers
 ---------
 
 A transfer takes place at a rising edge of ``clk`` where both valid and ready are 1. Once a
-valid output is 1, it and the beat stay unchanged until the transfer. ``in_ready`` and
-``out_valid`` come straight from registers. ``out_ready`` can change the egress registers in the
-same cycle, so the matcher can drive it from its own register with 400 ps of delay.
+valid output is 1, it and the whole beat, ``out_data`` above ``out_count`` included, stay
+unchanged until the transfer. ``in_ready`` and ``out_valid`` come straight from registers.
+``out_ready`` can change the egress registers in the same cycle, so the matcher can drive it
+from its own register with 400 ps of delay.
 
 Ingress beats
 ~~~~~~~~~~~~~
@@ -234,11 +235,12 @@ Upper-case letters ``A`` to ``Z`` become lower case, and a backslash (0x5C) beco
 Slashes and dot segments
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bytes are split into segments at each ``/``. The *root segment* is the one ahead of the
-first ``/`` (empty for a path that starts with ``/``). The lane keeps, for the URI, the output
-written so far (at most 512 bytes), a stack of the output offsets at which the open segments
-start (the root segment's entry is offset 0) and its depth ``d`` (1 to 24), and the content
-``c`` of the current segment. At a ``/`` the current segment ends:
+The bytes are split into segments at each ``/``. The *root segment* is the current segment while
+``d`` is 1: the one ahead of the first ``/`` (empty for a path that starts with ``/``), and one
+that follows a ``.`` or ``..`` removed there (``.//a`` gives ``/a``). The lane keeps, for the
+URI, the output written so far (at most 512 bytes), a stack of the output offsets at which the
+open segments start (the root segment's entry is offset 0) and its depth ``d`` (1 to 24), and
+the content ``c`` of the current segment. At a ``/`` the current segment ends:
 
 .. list-table::
    :header-rows: 1
@@ -352,11 +354,24 @@ other than the active one, while the active URI is still open, waits until the l
 its pipeline, parked one flow and loaded the other. The first beat written after a flow is
 loaded, when it starts inside a word, waits up to 3 cycles for that word.
 
+Segment ends are the separators after decoding, each counted in the beat that holds the last raw
+byte of its form, and the end of the URI, counted in its last beat.
+
 Back-to-back 256-byte URIs, each of 8 full beats with at most ``EVENTS_PER_CYCLE`` segment ends
-per beat, must take at most 18 cycles each between their egress end marks, both on new contexts
-and on the context of the URI before. A rewind costs no cycle, however far back it lands, because
-the write stage reads the word that it lands in while the sub-beat is still on its way. The
-testbench measures the bound on three loads:
+per beat, must take at most 18 cycles each, both on new contexts and on the context of the URI
+before. The bound is a rate: sent back to back with ``out_ready`` at 1, the egress end mark of the
+k-th URI after the first leaves at most 18k + 7 cycles after the first's. The 7 cycles allow for
+a URI that leaves in up to 7 more beats than the one before, since such a URI leaves in 1 to 8
+beats. One interval between successive end marks also holds the difference between the two URIs'
+egress beat counts, so a short URI followed by a long one can be more than 18 cycles apart.
+
+The bound holds only with ``EVENTS_PER_CYCLE`` at 2, the setting of this build, where the
+testbench measures it. A ``..`` segment that ends after a byte written from its own beat takes a
+cycle of its own at every setting, so a beat with m such segments takes at least m + 1 cycles,
+and from 3 upwards a beat can hold enough of them to break the bound (see the lane plan, Segment
+events). A rewind costs no cycle, however far back it lands, because the write stage reads the
+word that it lands in while the sub-beat is still on its way. The testbench measures the bound
+on three loads:
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +393,8 @@ testbench measures the bound on three loads:
      - 16
      - 18
 
-The figures are the longest intervals in cycles. The worst case is a same-context URI whose
+The figures are the longest intervals between successive end marks in cycles. Every interval of
+a load within 18 cycles meets the rate for that load. The worst case is a same-context URI whose
 ``..`` segments each remove 12 bytes, landing on byte 0 of a word. The bound is measured on these
 loads only, and is not proven for all content. The read-out of every beat takes exactly 3 cycles
 from its request register to the egress port, the same for every bank.
@@ -387,11 +403,12 @@ Registers
 ---------
 
 The AXI4-Lite slave runs on ``ctrl_clk``. Addresses are byte addresses of 32-bit registers. An
-access to an address that is not listed, or a write to a read-only register, returns ``SLVERR``
-(2) and has no effect, and such a read returns 0. Every other access returns ``OKAY`` (0).
-``wstrb`` selects the bytes written. The slave takes one write and one read at a time, and the
-write address and data can arrive in either order. A read and a write taken at the same edge do
-not interact, because no register is both written by software and changed by a read.
+address with bits 1:0 other than 0 is not listed. An access to an address that is not listed, or
+a write to a read-only register, returns ``SLVERR`` (2) and has no effect, and such a read
+returns 0. Every other access returns ``OKAY`` (0). ``wstrb`` selects the bytes written. The
+slave takes one write and one read at a time, and the write address and data can arrive in
+either order. A read and a write taken at the same edge do not interact, because no register is
+both written by software and changed by a read.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +443,7 @@ not interact, because no register is both written by software and changed by a r
      - ``URIS_IN``
      - RO
      - 0
-     - End marks taken at the ingress
+     - End marks taken at the ingress, other than those of dropped beats
    * - 0x014
      - ``URIS_OUT``
      - RO
@@ -453,12 +470,15 @@ not interact, because no register is both written by software and changed by a r
      - 0
      - URIs sent with at least one flag
 
-Counters are 32 bits wide, wrap, and count in the ``clk`` domain, so events one core cycle
-apart are all counted. A read returns the value at the ``ctrl_clk`` edge that takes the read
-address. Where a counter event and ``CLEAR_COUNTERS`` meet in one core cycle, the counter reads 0
-afterwards, and likewise for a status bit and ``CLEAR_STATUS``. ``SUBST`` applies to beats that
-enter the decoder after the write, and a beat inside the decoder during the write may use either
-value, so change it while no URI is open.
+Counters are 32 bits wide, wrap, and count in the ``clk`` domain, so events one core cycle apart
+are all counted. ``URIS_IN``, ``BEATS_DROPPED`` and ``URIS_ABANDONED`` count a beat when the
+lane takes it from the ingress buffer. That can be any number of cycles after its transfer while
+it waits for a flow switch, so a clear can be followed by the count of an end mark taken before
+it. ``COUNT_ERRORS`` counts within two cycles of the transfer. A read returns the value at the
+``ctrl_clk`` edge that takes the read address. Where a counter event and ``CLEAR_COUNTERS`` meet
+in one core cycle, the counter reads 0 afterwards, and likewise for a status bit and
+``CLEAR_STATUS``. ``SUBST`` applies to beats that enter the decoder after the write, and a beat
+inside the decoder during the write may use either value, so change it while no URI is open.
 
 Resets
 ------

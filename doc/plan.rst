@@ -161,6 +161,14 @@ is about 6,000 cells over that plan at every setting, mostly in the segment stag
 and extra registers were needed to meet 1.0 GHz. The workload still meets its bound at 2
 (15 cycles a URI, against 11 at 4).
 
+The throughput bound of 18 cycles a URI holds only at 2. A sub-beat's rewind comes before its
+kept bytes, so a ``..`` segment that ends after a byte written from its own beat takes a sub-beat
+of its own at every setting, and a beat with m such segments takes at least m + 1 cycles. From 3
+upwards a beat can hold two of them within its segment ends: one that begins with a ``.`` left
+open by the beat before, its second dot in this beat, then a written segment, then ``/../`` and a
+``.`` left open for the next beat. Such a beat has 3 segment ends and takes 3 cycles, and a URI
+with six such beats takes at least 20. The testbench measures the bound at 2 only.
+
 Pop and rewind
 ~~~~~~~~~~~~~~
 
@@ -262,10 +270,12 @@ against credits, and the skid behind the data register holds every beat in fligh
 Throughput
 ----------
 
-Back-to-back 256-byte URIs take 8 beats each at the ingress and 8 at the egress, and need no
-load. Their read-out overlaps the next URI, on the same context or another, so the spacing of
+Back-to-back 256-byte URIs take 8 beats each at the ingress and up to 8 at the egress, and need
+no load. Their read-out overlaps the next URI, on the same context or another, so the spacing of
 the end marks at the egress is set by the ingress rate plus the cycles lost to bank conflicts
-between the writes and the read-out. The required bound is 18 cycles a URI. The testbench's
+between the writes and the read-out. The required bound is 18 cycles a URI, a rate: the k-th
+URI after the first ends at most 18k + 7 cycles after it, the 7 allowing for a URI that leaves in
+up to 7 more beats than the one before. The testbench's
 workload measures it (``FIGURE uri_cycles``), and ``test=dotload`` measures it on URIs whose
 beats each end a written segment and then a ``..`` (``FIGURE dot_uri_cycles``). Those beats split
 in two, so such a URI takes 14 sub-beats at the segment stage. ``test=dotreach`` sweeps the length

@@ -53,10 +53,10 @@ beside the project checks.
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met by 7.4 ps at SS in func, TNS 0 (`signoff run`); +176.8 ps at TT and +250.3 ps at FF; over 3 ns in shift | release-1.0, 3dd910c |
 | Control clock | 500 MHz, derived 2:1 | met; trees +6.3 ps (SS) and -0.7 ps (FF) apart at the crossing registers on the final wires, within the 10 ps target (`scripts/clock_balance_check.tcl`) | release-1.0, 3dd910c |
 | Hold | 8 ps at FF | met in func and shift: +6.4 ps at FF, +11.4 ps at TT, +10.8 ps at SS (`signoff run`, with the 8 ps of hold uncertainty in the constraints) | release-1.0, 3dd910c |
-| Sign-off | one `make signoff` from an empty folder ends in `SIGNOFF PASS` and the project's checks pass | met: `SIGNOFF PASS urc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with `record` and `goals` passing, and all 9 project checks passing; `signoff run --release` passes | release-1.0, 3dd910c |
+| Sign-off | one `make signoff` from an empty folder ends in `SIGNOFF PASS` and the project's checks pass | met: `SIGNOFF PASS urc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with `record` and `goals` passing, and all 9 project checks passing; `signoff run --release` passes | release-1.0, 3dd910c |
 | Port registers | within 50 ps (5% of the period) of the mean register arrival at every corner (`signoff` clocks) | worst 31.5 ps at SS, 23.1 ps at TT and 20.4 ps at FF on `clk`, 3.8 ps on `ctrl_clk` | release-1.0, 3dd910c |
 | Port budgets | 600 ps inside the lane on the long edges, 900 ps on AXI4-Lite | met in the Liberty views at SS and FF (`scripts/check_liberty.py`, table in the [integration notes](doc/integration.rst)) | release-1.0, 3dd910c |
-| Throughput | back-to-back 256-byte URIs at most 18 cycles each | 15 cycles on the workload, which has no dot segments (`bench_uri_cycles`); 16 when most beats end a written segment and then `..` (`test=dotload`); 18 over the sweep of removed lengths and rewind positions (`test=dotreach`); both in `scripts/dot_throughput.sh` on the RTL | release-1.0, 3dd910c |
+| Throughput | back-to-back 256-byte URIs at most 18 cycles each, a rate (the k-th URI after the first ends at most 18k + 7 cycles after it) | at `EVENTS_PER_CYCLE` = 2, the only setting at which the bound holds ([lane plan](doc/plan.rst), Segment events), the longest interval between successive end marks: 15 cycles on the workload, which has no dot segments (`bench_uri_cycles`); 16 when most beats end a written segment and then `..` (`test=dotload`); 18 over the sweep of removed lengths and rewind positions (`test=dotreach`); both in `scripts/dot_throughput.sh` on the RTL | release-1.0, 3dd910c |
 | Read-out latency | at most 5 cycles from request register, equal for every bank | 3 cycles on all 16 banks, 476 reads, on the RTL and the final netlist (`scripts/readout_latency.sh`) | release-1.0, 3dd910c |
 | Cells | about 62,000 as synthesized at `EVENTS_PER_CYCLE` = 2 (at most 124,000); the requirements plan about 50,000 | 64,202 after synthesis; 92,502 in the final layout, with scan, split gates, clock tree, 3,324 hold buffers and repair | release-1.0, 3dd910c |
 | Outline | about 4:1, starting utilization 47%, fixed at RTL freeze | die 443.232 x 114.480 um (50,741.2 um2, the locked goal), core 3.98:1; 47.8% at the floorplan, 51.1% placed (42 to 55%), 55.2% in the final layout, where the cells fill 41.0% of the area open to them against the placer's density of 0.60 (`scripts/check_floorplan.py`) | release-1.0, 3dd910c |
