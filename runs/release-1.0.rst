@@ -122,7 +122,7 @@ hold Vt pass (``hold vt pass 2: ... setup WNS -1096.6 ps``): from that swap on,
 ``sta::worst_slack_scene``, which the stage's guards read, parts from ``report_checks``. The cause
 was not traced. No later swap in the stage was judged
 against it on this run (the clock delay pass had no candidates), but the weakness stands and is
-not fixed.
+not fixed. Its cause was traced later, on a repeat of this run: see :doc:`release-1.0-repeat`.
 
 Sign-off
 --------

@@ -38,11 +38,13 @@ beside the project checks.
     been timed flat inside a chip.
   - The margins are small at the binding corners: setup +7.4 ps at SS, hold +6.4 ps at FF.
   - The Vt stage's last report reads setup -1,096.6 ps while `report_checks` in the same session,
-    and fresh timing of its database, read +6.9 ps: the worst-slack figure that the stage reads
-    (`sta::worst_slack_scene`) parts from `report_checks` after a hold swap there, for a cause not
-    traced. The stage's own guards read that figure, so a later swap could
-    be judged against a wrong baseline; on this run none was (the clock delay pass had no
-    candidates), and every later stage times the database afresh.
+    and fresh timing of its database, read +6.9 ps. Traced in
+    [release-1.0-repeat](runs/release-1.0-repeat.rst): after the second hold swap the timer's
+    incremental update leaves a required time of 0 at one SRAM input
+    (`u_banks.g_bank[11].u_bank.u_macro/addr_in[1]`), and a full search (`sta::arrivals_invalid`)
+    mends it. The stage's clock delay guard reads that figure and would let any swap through; on
+    release-1.0 it had no candidates, and every later stage times the database afresh. The flow is
+    not changed, since a fix alters a stage of the signed-off flow and needs a full rebuild.
   - The cell count, 64,202 as synthesized, is above the requirements' plan of about 50,000 (see
     below); nothing was cut to reach it.
 
