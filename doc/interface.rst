@@ -368,10 +368,10 @@ egress beat counts, so a short URI followed by a long one can be more than 18 cy
 The bound holds only with ``EVENTS_PER_CYCLE`` at 2, the setting of this build, where the
 testbench measures it. A ``..`` segment that ends after a byte written from its own beat takes a
 cycle of its own at every setting, so a beat with m such segments takes at least m + 1 cycles,
-and from 3 upwards a beat can hold enough of them to break the bound (see the lane plan, Segment
-events). A rewind costs no cycle, however far back it lands, because the write stage reads the
-word that it lands in while the sub-beat is still on its way. The testbench measures the bound
-on three loads:
+and a beat near depth 2 or 24 takes a cycle for each of its segment ends. From 3 upwards a beat
+can hold enough of either to break the bound (see the lane plan, Segment events). A rewind costs
+no cycle, however far back it lands, because the write stage reads the word that it lands in
+while the sub-beat is still on its way. The testbench measures the bound on three loads:
 
 .. list-table::
    :header-rows: 1

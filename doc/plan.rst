@@ -161,13 +161,14 @@ is about 6,000 cells over that plan at every setting, mostly in the segment stag
 and extra registers were needed to meet 1.0 GHz. The workload still meets its bound at 2
 (15 cycles a URI, against 11 at 4).
 
-The throughput bound of 18 cycles a URI holds only at 2. A sub-beat's rewind comes before its
-kept bytes, so a ``..`` segment that ends after a byte written from its own beat takes a sub-beat
-of its own at every setting, and a beat with m such segments takes at least m + 1 cycles. From 3
-upwards a beat can hold two of them within its segment ends: one that begins with a ``.`` left
-open by the beat before, its second dot in this beat, then a written segment, then ``/../`` and a
-``.`` left open for the next beat. Such a beat has 3 segment ends and takes 3 cycles, and a URI
-with six such beats takes at least 20. The testbench measures the bound at 2 only.
+The throughput bound of 18 cycles a URI holds only at 2. Two rules cost cycles at every setting.
+A sub-beat's rewind comes before its kept bytes, so a ``..`` segment that ends after a byte
+written from its own beat takes a sub-beat of its own, and a beat with m such segments takes at
+least m + 1 cycles. A beat near depth 2 or 24 takes one boundary a cycle, so it takes as many
+cycles as it has segment ends. At 2 neither takes a beat beyond 2 cycles. Above 2 both do: on
+the probe recorded as epc-probe, URIs with two such ``..`` in each beat took up to 28 cycles
+each at 4, and URIs whose beats of 3 segment ends keep the depth at 2 and 3 took up to 22 at 3
+and at 4. The testbench measures the bound at 2 only.
 
 Pop and rewind
 ~~~~~~~~~~~~~~

@@ -508,3 +508,13 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - 0 (repair stage)
      - not read
      - :doc:`release-1.0-repeat`
+   * - epc-probe
+     - f5e86ad RTL at ``EVENTS_PER_CYCLE`` 3 and 4 (scratch clone; the testbench's instance line passed the setting)
+     - RTL simulation, ``test=dotload`` with three loads of 8-beat URIs in place of its case; not a layout run
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - :doc:`epc-probe`
