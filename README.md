@@ -45,6 +45,9 @@ beside the project checks.
     mends it. The stage's clock delay guard reads that figure and would let any swap through; on
     release-1.0 it had no candidates, and every later stage times the database afresh. The flow is
     not changed, since a fix alters a stage of the signed-off flow and needs a full rebuild.
+  - The throughput bound holds only with `EVENTS_PER_CYCLE` at 2, the setting built. It is
+    measured on the testbench's loads, not proven; at 3 and 4 loads within the setting's segment
+    ends took up to 22 and 28 cycles a URI ([epc-probe](runs/epc-probe.rst)).
   - The cell count, 64,202 as synthesized, is above the requirements' plan of about 50,000 (see
     below); nothing was cut to reach it.
 
