@@ -8,9 +8,9 @@ builds the same lane with the same flow. It started at 17:42 with no argument on
 line. Beside it ran CI on a fresh clone of f5e86ad (17:43 to 18:16) and the two scratch sessions
 described below, each on 3 threads.
 
-The run had not ended when this record was written. What it had reached is below; the sign-off
-run, the project checks and the hand-off views of this run were not reached, and nothing here
-stands in for them. Release 1.0's verdicts are those of release-1.0.
+The run had not ended when this record was written (22:55, in the patch stage's cure session).
+What it had reached is below; its final database, the sign-off run, the project checks and the
+hand-off views were not reached, and nothing here stands in for them. Release 1.0's verdicts are those of release-1.0.
 
 Stages
 ------
@@ -50,6 +50,10 @@ Stages
      - 21:44
      - 4 (4)
      - last report setup -1,096.6 ps (traced below), hold +6.3 ps at FF
+   * - patch stage: own route, to the database kept for the cure session
+     - 22:54
+     - 70 (not recorded)
+     - 1 marker left for the cure sessions, as on release-1.0; the cure session started at 22:54
 
 Every figure equals release-1.0's. CI shared the machine until 18:16, through placement and the
 start of the clock tree; the later stages were still 1.3 to 1.8 times slower than on release-1.0.
@@ -59,7 +63,8 @@ Repeatability
 
 The databases of the first route, the repair stage and the Vt stage are byte-identical to
 route-13's, clean-1's and release-1.0's (MD5 e6280eb9847c, 800920ba6908 and 8f497e03bdf7 for their
-first 48 bits). The flow therefore repeats exactly here too, at the thread counts that ``flow/flow.mk`` fixes,
+first 48 bits). So is the patch stage's database with its one marker, which the stage keeps for the
+cure session (``5_6_patch_markers.odb``, MD5 60a372b6f8c1, as saved by route-13 and clean-1). The flow therefore repeats exactly here too, at the thread counts that ``flow/flow.mk`` fixes,
 as far as this run went.
 
 The Vt stage's worst-slack figure

@@ -500,7 +500,7 @@ typical-only SRAM views for the macros' pins, so it is an estimate there.
      - :doc:`release-1.0`
    * - release-1.0-repeat
      - 7bf0045 RTL; ``make release`` from an empty folder at 14ab138 (tag ``v1.0``, the flow of 3dd910c), no argument
-     - Vt stage when recorded (not finished); the first route, repair and Vt databases byte-identical to release-1.0's; the Vt stage's -1,096.6 ps traced to a required time of 0 left at one SRAM input by the timer's incremental update
+     - the patch stage's cure session when recorded (not finished); the first route, repair, Vt and patch-marker databases byte-identical to release-1.0's; the Vt stage's -1,096.6 ps traced to a required time of 0 left at one SRAM input by the timer's incremental update
      - -1,096.6 as the Vt stage reports it; +6.9 after a full search
      - -10,270.3 as reported
      - +6.3 (FF), +11.7 (SS)
